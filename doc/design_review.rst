@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and again by a second reading of the plan and the
+requirements. Each row gives the failing case that was shown, how serious it
+is, the fix that is now in the specification, and the test or run that
+covers it. A row stays open until its test or run exists and passes. The
+status column names the run that closed it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Events back to back: event N+1 is dispatched while event N still
+       replays its last rows, so a single seed register per slot would sum
+       N's last rows around N+1's seed.
+     - serious
+     - Pending and active seed per slot, switched on the first replay row of
+       the seed's event. The replay bus carries the event parity, each lane
+       keeps a median and a result for each parity, and an evaluation keeps
+       its own copy of what it reads.
+     - Bench run ``back_to_back``
+     - open
+   * - R2
+     - A one-cycle settings copy splits an event between two settings, for
+       example shift 7 and threshold 26 against shift 8 and threshold 52.
+     - serious
+     - Two-step copy that follows the events, with a staging copy of the
+       tables, so that the next event is the first to use any new setting.
+     - Bench run ``apply_traffic``
+     - open
+   * - R3
+     - A toggle handshake breaks under separate resets: the core copies a
+       half-shifted chain or a shift is lost.
+     - serious
+     - Four-phase level handshake whose idle state is the reset state on both
+       sides, chain data flops without reset, staging copy so that step 2
+       never reads the chain, and a minimum reset length of 8 ring cycles.
+     - Bench run ``resets``
+     - open
+   * - R4
+     - An apply with no traffic never completes, and a second apply toggles
+       the request back.
+     - serious
+     - The copy is made at once with nothing in flight. An apply or shift
+       while frozen is ignored and counted in ``status``. The longest frozen
+       window is 80 ring cycles.
+     - Bench run ``idle_apply``
+     - open
+   * - R5
+     - No 3 x 3 rule gives exactly one seed per plateau.
+     - serious
+     - The local rule is stated exactly and plateaus may give several seeds.
+     - Bench run ``patterns``
+     - open
+   * - R6
+     - A uniform Metal5 strap pitch misses most SRAM supply bands.
+     - serious
+     - Each SRAM gets its own Metal5 straps over its bands, found by query.
+     - Floorplan check, sign-off grid and lvs
+     - open
+   * - R7
+     - The ingest column is too narrow for its logic and the trunk.
+     - serious
+     - Column widened to 400 um, lanes moved east, output strip 120 um.
+     - First placed run's density and congestion
+     - open
+   * - R8
+     - SRAM input hold at the slow corner (1.05 ns on A_DIN).
+     - moderate
+     - Clock lead and delay cells in the channels.
+     - Hold at both corners on the routed layout
+     - open
+   * - R9
+     - SRAM read path with an unshared clock tree loses 0.24 ns to OCV.
+     - moderate
+     - Each SRAM and its capture flops under one branch.
+     - Slow-corner setup of the twelve read paths
+     - open
+   * - R10
+     - Clock insertion near its 3.0 ns limit.
+     - moderate
+     - Trunk on Metal4 and Metal5 with a non-default rule, gates near their
+       leaves.
+     - Insertion and skew script on the first tree
+     - open
+   * - R11
+     - The block's TopMetal1 straps crossed the keep-out.
+     - minor
+     - Nothing of the block inside the keep-out through TopMetal1, and the
+       LEF leaves it free.
+     - Floorplan check
+     - open
+   * - R12
+     - A restart that switched sets would write the set being replayed.
+     - minor
+     - Sets change only after a complete event.
+     - Bench run ``patterns`` (restart during replay)
+     - open
+   * - R13
+     - No median for an all-masked event, a 49th row and equal-ET candidates
+       were undefined.
+     - minor
+     - Median zero, extra rows ignored, equal ETs in seed order.
+     - Bench run ``patterns``
+     - open
+   * - R14
+     - Eight lanes do not fit six lane regions.
+     - minor
+     - Regions follow ``LANES``, and the outline follows the measured area.
+     - Trial synthesis record
+     - open
+   * - R15
+     - With a registered trunk, replay row 0 reaches the lanes later than
+       planned.
+     - minor
+     - The specification fixes every cycle. Replay row 0 is at the lanes in
+       T+9 and the dispatch in T+7.
+     - Latency checks in every bench run
+     - open
+   * - R16
+     - The replay fan-out and dispatch lookup were under-estimated.
+     - minor
+     - Estimates raised.
+     - Trial synthesis record
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - An event stops after row 20 and the apply waits for its last row, so
+       the ring stays frozen without limit and the host's later shifts are
+       partly lost.
+     - serious
+     - An apply that has waited 256 core cycles drops the open event and
+       copies at once. This bounds the frozen window at 80 ring cycles.
+     - Bench run ``stall``
+     - open
+   * - S2
+     - A gap after row 45 lets the seed list be final before the last row,
+       so a dispatch timed from the list would come before step 1 and the
+       table copy would miss its event.
+     - serious
+     - Dispatch and step 2 are timed from the 48th row (T+7 and T+8), never
+       from the list.
+     - Bench run ``stall`` (late rows 46 and 47 with an apply pending)
+     - open
+   * - S3
+     - Eighteen seed columns index sixteen eta bins with no stated mapping.
+     - moderate
+     - Eta bin ``min(max(c - 4, 0), 15)`` for area and thresholds alike.
+     - Bench run ``patterns`` (columns 3, 4, 19, 20)
+     - open
