@@ -1,0 +1,26 @@
+# Tool command lines, included by the Makefile
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+SIM_THREADS ?= 4
+EQUIV_THREADS ?= 4
+
+# Synthesis, by our script: $(SYNTH) RTL_FILES..
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Place and route, one stage script a call: $(PNR) flow/STAGE.tcl
+# Stage scripts take their thread count from THREADS.
+PNR = THREADS=$(PNR_THREADS) laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# Equivalence with the RTL: $(EQUIV) NETLIST
+EQUIV = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh
+
+# Testbench, built as sign-off builds it
+SIM_BUILD = verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) -DFUNCTIONAL
+
+# Lint with the team's rules, then with the simulator's
+# Cell and SRAM models are read as trusted files.
+LINT_RTL = gatesyn lint --rules chip --portable --top $(TOP) $(addprefix --ours ,$(MODELS))
+LINT_SIM = verilator --lint-only -DFUNCTIONAL --top-module $(TOP)
