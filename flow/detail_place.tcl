@@ -1,0 +1,50 @@
+# Repair, legal placement and the first timing at the slow corner
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+foreach lib $slow_lib_files {
+  read_liberty $lib
+}
+read_db $pnr_dir/5_stitch.odb
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+
+# Clocks stay ideal until the tree is built
+unset_propagated_clock [all_clocks]
+
+# Repair
+estimate_parasitics -placement
+repair_tie_fanout
+repair_design -max_wire_length $max_wire_length
+
+# Legal placement
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/6_place_illegal.rpt
+
+# Timing with ideal clocks and the scan flops in place
+estimate_parasitics -placement
+set report $report_dir/6_place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $report
+report_checks -path_delay max -group_path_count 40 -format end -digits 3 >> $report
+report_checks -path_delay max -from [all_registers] -to [all_registers] \
+  -group_path_count 20 -format end -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_wns -digits 3
+report_tns -digits 3
+report_design_area
+
+write_db $pnr_dir/6_place.odb
+write_def $pnr_dir/6_place.def
+
+# Picture
+exec env QT_QPA_PLATFORM=offscreen STAGE=6_place openroad -gui -exit \
+  [file join [file dirname [info script]] draw_layout.tcl] >@ stdout 2>@ stderr

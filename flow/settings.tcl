@@ -1,0 +1,181 @@
+# Layout settings shared by every stage
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Instance names as the netlist spells them, without the escapes of the database
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+# Run
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set top_module isolation_engine
+set netlist_file $build_dir/synth/$top_module.v
+set sdc_file $build_dir/synth/$top_module.sdc
+set pnr_dir $build_dir/pnr
+set report_dir $pnr_dir/reports
+file mkdir $pnr_dir $report_dir
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cell RM_IHPSG13_1P_64x64_c2_bm_bist
+set lef_files [list \
+  $platform_dir/lef/sg13g2_tech.lef \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $sram_dir/lef/$sram_cell.lef]
+set slow_lib_files [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
+set rc_script $platform_dir/setRC.tcl
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+set manufacturing_grid 0.005
+
+# Floorplan: outline
+set die_width 2470.0
+set die_height 1780.0
+set core_margin 40.0
+set core_box [list \
+  [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}] \
+  [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}] \
+  [snap_down [expr {$die_width - $core_margin}] $site_width] \
+  [snap_down [expr {$die_height - $core_margin}] $row_height]]
+set die_center_x [expr {$die_width / 2.0}]
+set die_center_y [expr {$die_height / 2.0}]
+set target_utilization 62.0
+set utilization_tolerance 3.0
+
+# Floorplan: tracks and layers
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal1-Metal5
+set chip_layers {TopMetal2}
+
+# Floorplan: SRAM spine, pair 0 at the south end
+set sram_pattern {g_pair\[([0-9]+)\]\.u_sram_([ab])}
+set pair_bits 64
+set pair_pattern {g_pair\[([0-9]+)\]\.}
+set sram_orient(a) R0
+set sram_orient(b) MX
+set sram_width 784.48
+set sram_height 64.36
+set spine_x [expr {[lindex $core_box 0] + [snap 70.0 $site_width]}]
+set spine_channel [expr {16 * $row_height}]
+set spine_pair_gap 15.0
+set spine_pair_pitch [snap [expr {2 * $sram_height + $spine_channel + $spine_pair_gap}] $row_height]
+set spine_pairs 6
+set spine_east [expr {$spine_x + $sram_width}]
+set sram_halo 2.0
+
+# Channel bottoms lie on row boundaries, with the spine centred on the die.
+set spine_height [expr {($spine_pairs - 1) * $spine_pair_pitch + 2 * $sram_height + $spine_channel}]
+set spine_first_channel [expr {[lindex $core_box 1] + [snap [expr {$die_center_y - $spine_height / 2.0 + $sram_height - [lindex $core_box 1]}] $row_height]}]
+for {set pair 0} {$pair < $spine_pairs} {incr pair} {
+  set channel_low [expr {$spine_first_channel + $pair * $spine_pair_pitch}]
+  set channel_box($pair) [list $spine_x $channel_low $spine_east [expr {$channel_low + $spine_channel}]]
+}
+
+# Floorplan: keep-out for the chip's monitor
+set keepout_size 150.0
+set keepout_center [list [expr {$die_center_x + 150.0}] [expr {$die_center_y + 100.0}]]
+set keepout_box [list \
+  [expr {[lindex $keepout_center 0] - $keepout_size / 2.0}] \
+  [expr {[lindex $keepout_center 1] - $keepout_size / 2.0}] \
+  [expr {[lindex $keepout_center 0] + $keepout_size / 2.0}] \
+  [expr {[lindex $keepout_center 1] + $keepout_size / 2.0}]]
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# Floorplan: regions by unit
+# The lane regions stop short of their slots by a margin, which leaves room
+# for the cells outside the groups. The ingest column gets no region: with
+# the settings and the ring beside it, its units fill it.
+set ingest_width 620.0
+set east_strip_width 140.0
+set lane_margin 10.0
+set output_width 40.0
+set output_height 480.0
+set ingest_box [list $spine_east [lindex $core_box 1] \
+  [snap [expr {$spine_east + $ingest_width}] $site_width] [lindex $core_box 3]]
+set east_strip_box [list [snap [expr {[lindex $core_box 2] - $east_strip_width}] $site_width] \
+  [lindex $core_box 1] [lindex $core_box 2] [lindex $core_box 3]]
+set lanes_box [list [lindex $ingest_box 2] [lindex $core_box 1] \
+  [lindex $east_strip_box 0] [lindex $core_box 3]]
+set region_type INCLUSIVE
+set lane_pattern {^g_lane\[([0-9]+)\]\.}
+set tower_register_pattern {^u_ingest\.(in_data|row_data)\[([0-9]+)\]}
+set ingest_units {u_histogram u_median u_seeds}
+set ingest_fence 0
+set fanout_unit u_fanout
+set sorter_unit u_sorter
+set output_unit u_output
+
+# Floorplan: pins
+set side_pin_layer Metal3
+set south_pin_layer Metal4
+set pin_pitch 0.84
+set cand_pin_pitch 3.36
+set cand_pin_center [expr {($die_center_y + $die_height) / 2.0}]
+set output_box [list [snap_down [expr {[lindex $core_box 2] - $output_width}] $site_width] [expr {$cand_pin_center - $output_height / 2.0}] \
+  [lindex $core_box 2] [expr {$cand_pin_center + $output_height / 2.0}]]
+set ring_pin_x 440.0
+set ring_pin_pitch 8.0
+set scan_pin_spread [list [lindex $core_box 0] [lindex $core_box 2]]
+
+# Power grid
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+
+# The TopMetal1 offset puts one strap of each net over the 70 um of rows
+# west of the spine, whose pieces beside the SRAMs have no other feed.
+set strap_tm1_width 6.0
+set strap_tm1_pitch 100.0
+set strap_tm1_offset 9.0
+
+# Metal5 straps run midway between two rails, clear of the rails' via
+# stacks up to TopMetal1, so their pitch is a whole number of rows. Offsets
+# are to the strap centre.
+set strap_m5_width 2.0
+set strap_m5_pitch [expr {14 * $row_height}]
+set strap_m5_offset [expr {$row_height / 2.0}]
+set strap_m5_spacing [expr {7 * $row_height - $strap_m5_width}]
+set sram_strap_width 2.0
+
+# SRAM straps by centre in the macro's own frame. The Metal4 supply pins
+# reach only part of the height: VDD! y 0 to 38.8, VDDARRAY! y 45.5 to 64.4,
+# and VSS! the whole macro.
+set sram_straps {
+  VSS 3.0 VDD 12.0 VSS 21.0 VDD 30.0 VSS 42.1 VDD 51.0 VSS 60.0
+}
+set sram_supply_bands {
+  VDD! VDD 0.0 38.825
+  VDDARRAY! VDD 45.465 64.36
+  VSS! VSS 0.0 64.36
+}
+
+# Placement
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set place_density 0.72
+set place_seed 1
+set max_wire_length 1500
+
+# Scan
+set scan_flop_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_flop_pattern {^sg13g2_sdfrbpq?_[0-9]+$}
+set scan_domains {clk 16 ring_clk 2}
+set sync_first_stage_pattern {\.meta(\$|$)}
+set scan_chain_file $pnr_dir/scan_chains.txt
