@@ -1,0 +1,1625 @@
+// Top-level testbench of the isolation engine, checked against the reference model
+`timescale 1ns / 1ps
+
+module isolation_engine_tb;
+  import isolation_model_pkg::*;
+
+  localparam int WAIT_LIMIT = 256;
+  localparam int FROZEN_LIMIT = 80;
+  localparam int LATENCY = 68;
+  localparam int MAX_REPORTS = 50;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [383:0] tower_data = '0;
+  logic tower_valid = 1'b0;
+  logic tower_start = 1'b0;
+  logic [127:0] cand_data;
+  logic cand_valid;
+  logic cand_first;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_in = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_apply = 1'b0;
+  logic ring_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+
+  isolation_engine dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .tower_data  (tower_data),
+    .tower_valid (tower_valid),
+    .tower_start (tower_start),
+    .cand_data   (cand_data),
+    .cand_valid  (cand_valid),
+    .cand_first  (cand_first),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_in     (ring_in),
+    .ring_shift  (ring_shift),
+    .ring_apply  (ring_apply),
+    .ring_out    (ring_out),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run control
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  bit checking = 1'b0;
+  real clk_period = 6.25;
+  real ring_period = 25.0;
+  real watchdog_us = 2000.0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1)
+      $display("BENCH FAIL");
+    if (errors <= MAX_REPORTS)
+      $error("%s", message);
+    else if (errors == MAX_REPORTS + 1)
+      $display("further mismatches are counted but not printed");
+  endfunction
+
+  // Clocks
+  int cycle = 0;
+  int ring_cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock runs a few picoseconds slow so that its phase sweeps
+  // through every position against clk during a run.
+  initial begin
+    int drift_ps;
+    void'($value$plusargs("seed=%d", seed));
+    drift_ps = 2 + 2 * (seed % 5);
+    ring_period = 25.0 + drift_ps / 1000.0;
+    #((1 + seed % 23) * 1.0);
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Settings versions as the core holds them, version 0 is the reset state
+  isolation_model reference = new();
+  isolation_settings versions [$];
+  chain_t version_images [$];
+  int current [$];
+  int current_gen = 0;
+  int last_applied = 0;
+
+  // An apply that the core has not yet finished
+  bit pending = 1'b0;
+  int pending_version;
+  int pending_from;
+  bit pending_maybe;
+  bit pending_resolved;
+  int step_lo;
+  int step_hi;
+  int ring_reset_at = -1;
+  int handshake_until = -1000;
+  int reserve_kind = 0;
+  int reserve_version = 0;
+
+  // Events at the tower port
+  bit event_open = 1'b0;
+  int open_since = 0;
+  int event_row0 = 0;
+  int rows_seen = 0;
+  event_t event_rows;
+  bit core_in_reset = 1'b1;
+  int core_ready_from = 1 << 30;
+
+  class expected_event;
+    int last_row;
+    int allowed [$];
+    cands_t alternatives [$];
+    int generation;
+    bit [15:0] matched;
+  endclass
+
+  expected_event outputs [$];
+  int first_words [$];
+
+  // Counters for the summary
+  int events_done = 0;
+  int words_checked = 0;
+  int either_events = 0;
+  int dropped_events = 0;
+  int restarts = 0;
+  int ignored_rows = 0;
+  int applies = 0;
+  int frozen_accesses = 0;
+
+  // Ring model, bits 7:0 are the status count
+  chain_t chain_image = '0;
+  chain_t chain_known = '0;
+  int ring_ready_from = 1 << 30;
+  int idle_from = 0;
+  int apply_at = -1000;
+  int frozen_until = -1;
+  int frozen_margin = 2;
+
+  function automatic bit has(int list [$], int value);
+    foreach (list[i])
+      if (list[i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int version_of(chain_t image);
+    isolation_settings settings;
+    image[7:0] = '0;
+    foreach (version_images[i])
+      if (version_images[i] == image)
+        return i;
+    settings = new();
+    settings.from_chain(image);
+    versions.push_back(settings);
+    version_images.push_back(image);
+    return versions.size() - 1;
+  endfunction
+
+  // A ring reset withdraws the request unless step 1 may have been taken
+  function automatic void ring_reset_rule();
+    if (step_lo > ring_reset_at + 4)
+      pending = 1'b0;
+    else if (step_hi >= ring_reset_at - 1)
+      pending_maybe = 1'b1;
+  endfunction
+
+  // Step 1 falls at the end of a cycle in [lo, hi]. An event whose row 0 is
+  // at the pins in that cycle or later uses the new settings.
+  function automatic void resolve(int lo, int hi);
+    pending_resolved = 1'b1;
+    step_lo = lo;
+    step_hi = hi;
+    if (ring_reset_at >= 0)
+      ring_reset_rule();
+  endfunction
+
+  function automatic void finish_pending();
+    if (!pending_maybe)
+      current.delete();
+    if (!has(current, pending_version))
+      current.push_back(pending_version);
+    current_gen++;
+    handshake_until = step_hi + 64;
+    pending = 1'b0;
+  endfunction
+
+  function automatic void settle_pending(int n);
+    int a;
+    if (!pending || core_in_reset)
+      return;
+    a = pending_from;
+
+    // core waits for an event that opened before the request
+    if (!pending_resolved && event_open && open_since <= a - 3) begin
+      if (ring_reset_at >= 0 && n >= ring_reset_at + 5) begin
+        pending = 1'b0;
+        return;
+      end
+      if (n >= a + WAIT_LIMIT + 8) begin
+        event_open = 1'b0;
+        dropped_events++;
+        resolve(a + WAIT_LIMIT + 1, a + WAIT_LIMIT + 10);
+      end
+    end
+
+    // nothing open near the request, both steps at once
+    if (pending && !pending_resolved && n >= a + 12 && !(event_open && open_since <= a + 11))
+      resolve(a + 1, a + 10);
+
+    if (pending && pending_resolved && n >= step_hi && (!event_open || event_row0 >= step_hi))
+      finish_pending();
+  endfunction
+
+  function automatic void complete_event(int last);
+    expected_event expected;
+    int a;
+    expected = new();
+    expected.last_row = last;
+    expected.generation = -1;
+    expected.matched = '1;
+    events_done++;
+
+    if (pending) begin
+      a = pending_from;
+      if (!pending_resolved) begin
+        if (open_since <= a - 3 && last >= a + 8) begin
+          if (last >= a + WAIT_LIMIT - 8)
+            fail($sformatf("bench: event ends in cycle %0d, too close to the wait limit of the apply in %0d", last, a));
+          resolve(last + 1, last + 1);
+        end else
+          resolve(a + 1, last + 1 > a + 10 ? last + 1 : a + 10);
+      end
+    end
+
+    if (!pending || last + 1 <= step_lo) begin
+      expected.allowed = current;
+      if (current.size() > 1)
+        expected.generation = current_gen;
+    end else if (event_row0 >= step_hi) begin
+      if (pending_maybe)
+        expected.allowed = current;
+      if (!has(expected.allowed, pending_version))
+        expected.allowed.push_back(pending_version);
+    end else begin
+      expected.allowed = current;
+      if (!has(expected.allowed, pending_version))
+        expected.allowed.push_back(pending_version);
+      either_events++;
+    end
+
+    foreach (expected.allowed[i])
+      expected.alternatives.push_back(reference.evaluate(event_rows, versions[expected.allowed[i]]));
+    outputs.push_back(expected);
+  endfunction
+
+  function automatic void check_start(int n);
+    int a;
+    if (!pending || pending_resolved || !event_open || open_since > pending_from - 3)
+      return;
+    a = pending_from;
+    if (n >= a + WAIT_LIMIT - 8 && n <= a + WAIT_LIMIT + 16)
+      fail($sformatf("bench: restart in cycle %0d, too close to the wait limit of the apply in %0d", n, a));
+  endfunction
+
+  function automatic void track_row(int n);
+    if (core_in_reset || n < core_ready_from) begin
+      event_open = 1'b0;
+      return;
+    end
+    if (tower_valid !== 1'b1)
+      return;
+    if (tower_start === 1'b1) begin
+      check_start(n);
+      if (event_open)
+        restarts++;
+      else
+        open_since = n;
+      event_open = 1'b1;
+      event_row0 = n;
+      rows_seen = 0;
+    end else if (!event_open) begin
+      ignored_rows++;
+      return;
+    end
+    event_rows[rows_seen] = tower_data;
+    rows_seen++;
+    if (rows_seen == ROWS) begin
+      event_open = 1'b0;
+      complete_event(n);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    track_row(cycle);
+    settle_pending(cycle);
+    cycle = cycle + 1;
+  end
+
+  // Outputs
+  function automatic string show_word(bit [127:0] data);
+    string text;
+    text = "";
+    for (int i = 0; i < 4; i++) begin
+      bit [31:0] cand;
+      cand = data[32 * i +: 32];
+      text = {text, $sformatf(" [et %0d r %0d c %0d iso %0d hf %0d fl %0d]", cand[13:0], cand[19:14],
+                              cand[24:20], cand[25], cand[28:26], cand[31:29])};
+    end
+    return text;
+  endfunction
+
+  function automatic void check_outputs(int n);
+    expected_event expected;
+    int word;
+    bit [15:0] matched;
+    expected = null;
+    word = -1;
+    while (outputs.size() > 0 && outputs[0].last_row + LATENCY + 1 < n)
+      void'(outputs.pop_front());
+    if (outputs.size() > 0) begin
+      if (outputs[0].last_row + LATENCY == n)
+        word = 0;
+      else if (outputs[0].last_row + LATENCY + 1 == n)
+        word = 1;
+    end
+
+    if (word < 0) begin
+      if (cand_valid !== 1'b0 || cand_first !== 1'b0 || cand_data !== '0)
+        fail($sformatf("cycle %0d: output valid %b first %b data %h where none is due", n, cand_valid,
+                       cand_first, cand_data));
+      return;
+    end
+
+    expected = outputs[0];
+    words_checked++;
+    if (cand_valid !== 1'b1 || cand_first !== (word == 0))
+      fail($sformatf("cycle %0d: word %0d of the event ending in %0d has valid %b first %b", n, word,
+                     expected.last_row, cand_valid, cand_first));
+    matched = '0;
+    foreach (expected.alternatives[i])
+      if (expected.matched[i] && output_word(expected.alternatives[i], word) === cand_data)
+        matched[i] = 1'b1;
+    if (matched == '0) begin
+      fail($sformatf("cycle %0d: word %0d of the event ending in %0d (settings %p)\n  got     %s\n  expected%s",
+                     n, word, expected.last_row, expected.allowed, show_word(cand_data),
+                     show_word(output_word(expected.alternatives[0], word))));
+      matched = expected.matched;
+    end
+    expected.matched = matched;
+
+    if (word == 0) begin
+      first_words.push_back(n);
+      return;
+    end
+
+    // one setting matched out of several: later events keep to it
+    if (expected.generation == current_gen && $countones(matched) == 1)
+      foreach (matched[i])
+        if (matched[i]) begin
+          current = '{expected.allowed[i]};
+          current_gen++;
+        end
+    void'(outputs.pop_front());
+  endfunction
+
+  always @(negedge clk)
+    if (checking)
+      check_outputs(cycle);
+
+  // Ring model, stepped at each ring edge
+  function automatic void count_frozen_access();
+    if (chain_image[7:0] != 8'hff)
+      chain_image[7:0] = chain_image[7:0] + 8'd1;
+    frozen_accesses++;
+  endfunction
+
+  function automatic void take_apply(int m);
+    int version;
+    if (~chain_known[CHAIN_BITS-1:8] != '0)
+      fail("bench: apply of a chain that is not fully known");
+    version = version_of(chain_image);
+    apply_at = m;
+    idle_from = m + FROZEN_LIMIT;
+    frozen_until = m + frozen_margin;
+    if (pending)
+      fail($sformatf("bench: apply in cycle %0d while the previous one is open", cycle));
+    pending = 1'b1;
+    pending_version = version;
+    pending_from = cycle;
+    pending_maybe = 1'b0;
+    pending_resolved = 1'b0;
+    ring_reset_at = -1;
+    last_applied = version;
+    applies++;
+  endfunction
+
+  function automatic void ring_step(int m);
+    if (ring_rst_n !== 1'b1 || m < ring_ready_from)
+      return;
+    if (ring_apply === 1'b1 && m >= idle_from) begin
+      if (ring_shift === 1'b1)
+        count_frozen_access();
+      take_apply(m);
+    end else if (ring_shift === 1'b1 || ring_apply === 1'b1) begin
+      if (m >= idle_from) begin
+        chain_image = {ring_in, chain_image[CHAIN_BITS-1:1]};
+        chain_known = {1'b1, chain_known[CHAIN_BITS-1:1]};
+      end else if (m > apply_at && m <= frozen_until)
+        count_frozen_access();
+      else
+        fail($sformatf("bench: ring access in ring cycle %0d while the ring may or may not be frozen", m));
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_step(ring_cycle);
+    ring_cycle = ring_cycle + 1;
+  end
+
+  always @(negedge ring_clk)
+    if (checking && chain_known[0] && ring_out !== chain_image[0])
+      fail($sformatf("ring cycle %0d: ring_out %b, chain bit 0 is %b", ring_cycle, ring_out, chain_image[0]));
+
+  // Reset bookkeeping
+  function automatic void core_reset_asserted(bit with_ring);
+    int q;
+    bit waiting;
+    q = cycle;
+    core_in_reset = 1'b1;
+    while (outputs.size() > 0 && outputs[outputs.size() - 1].last_row + LATENCY + 1 > q)
+      void'(outputs.pop_back());
+
+    // a request that is surely still high when the reset ends is served again
+    waiting = pending && !pending_maybe && ring_reset_at < 0 &&
+              (pending_resolved ? step_lo > q + 1 : ((event_open && open_since <= pending_from - 3) || q <= pending_from + 1));
+    reserve_kind = 0;
+    reserve_version = pending ? pending_version : last_applied;
+    if (!with_ring) begin
+      if (pending)
+        reserve_kind = waiting ? 1 : 2;
+      else if (q <= handshake_until)
+        reserve_kind = 2;
+    end
+    event_open = 1'b0;
+    pending = 1'b0;
+    current = '{0};
+    current_gen++;
+  endfunction
+
+  function automatic void core_reset_released();
+    core_ready_from = cycle + 2;
+    core_in_reset = 1'b0;
+    if (reserve_kind != 0) begin
+      pending = 1'b1;
+      pending_version = reserve_version;
+      pending_from = cycle;
+      pending_maybe = reserve_kind == 2;
+      pending_resolved = 1'b0;
+      ring_reset_at = -1;
+      if (idle_from < ring_cycle + FROZEN_LIMIT + 4)
+        idle_from = ring_cycle + FROZEN_LIMIT + 4;
+    end
+  endfunction
+
+  function automatic void ring_reset_asserted(bit with_core);
+    chain_image[7:0] = '0;
+    chain_known[7:0] = '1;
+    ring_ready_from = 1 << 30;
+    idle_from = 1 << 30;
+    frozen_until = -1;
+    if (!with_core && pending && ring_reset_at < 0) begin
+      ring_reset_at = cycle;
+      if (pending_resolved)
+        ring_reset_rule();
+    end
+  endfunction
+
+  function automatic void ring_reset_released();
+    ring_ready_from = ring_cycle + 2;
+    idle_from = ring_cycle + 2;
+  endfunction
+
+  // Drivers
+  bit noisy_idle = 1'b0;
+  int stream_row = -1;
+
+  task automatic drive_row(bit valid, bit start, row_t data);
+    @(negedge clk);
+    tower_valid = valid;
+    tower_start = start;
+    tower_data = data;
+  endtask
+
+  // Random values are drawn one per statement, since the order in which a
+  // simulator evaluates arguments is not defined.
+  task automatic idle(int count);
+    bit start;
+    row_t data;
+    repeat (count)
+      if (noisy_idle) begin
+        start = gen.range(0, 3) == 0;
+        data = gen.random_row();
+        drive_row(1'b0, start, data);
+      end else
+        drive_row(1'b0, 1'b0, '0);
+  endtask
+
+  task automatic ring_drive(bit shift, bit apply, bit data);
+    @(negedge ring_clk);
+    ring_shift = shift;
+    ring_apply = apply;
+    ring_in = data;
+  endtask
+
+  task automatic ring_idle(int count);
+    repeat (count)
+      ring_drive(1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic ring_wait_idle();
+    ring_drive(1'b0, 1'b0, 1'b0);
+    while (ring_cycle + 1 < idle_from)
+      ring_drive(1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic shift_bits(chain_t image, int count);
+    for (int i = 0; i < count; i++)
+      ring_drive(1'b1, 1'b0, image[i]);
+    ring_drive(1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic apply();
+    ring_wait_idle();
+    ring_drive(1'b0, 1'b1, 1'b0);
+    ring_drive(1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic load(isolation_settings settings);
+    ring_wait_idle();
+    shift_bits(settings.to_chain(), CHAIN_BITS);
+    apply();
+  endtask
+
+  task automatic wait_settled();
+    ring_wait_idle();
+    while (pending)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_outputs();
+    while (outputs.size() > 0 || event_open)
+      @(negedge clk);
+  endtask
+
+  // Resets assert between clock edges and release at a falling edge of their own clock
+  task automatic core_reset(bit with_ring);
+    @(negedge clk);
+    #(gen.range(100, int'(clk_period * 500.0) - 300) / 1000.0);
+    rst_n = 1'b0;
+    core_reset_asserted(with_ring);
+    if (with_ring) begin
+      ring_rst_n = 1'b0;
+      ring_reset_asserted(1'b1);
+    end
+
+    // the core is released last, so that callers can drive its first rows
+    #(8.0 * ring_period);
+    if (with_ring) begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_reset_released();
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_released();
+  endtask
+
+  task automatic ring_reset();
+    @(negedge ring_clk);
+    #(gen.range(200, 12000) / 1000.0);
+    ring_rst_n = 1'b0;
+    ring_reset_asserted(1'b0);
+    #(8.0 * ring_period);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_reset_released();
+  endtask
+
+  // Checks start once the reset has been held for its minimum length. From
+  // a random start state a flop may see no reset edge at time 0 and clear
+  // only at a later clock edge.
+  task automatic start_up();
+    core_reset_asserted(1'b1);
+    ring_reset_asserted(1'b1);
+    #(8.0 * ring_period);
+    checking = 1'b1;
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+        core_reset_released();
+      end
+      begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        ring_reset_released();
+      end
+    join
+  endtask
+
+  // Events and settings live in classes. Verilator inlines module functions
+  // at every call and unrolls their loops, and with them in the module a
+  // compile took more than ten minutes and 6 GB.
+  class tower_event;
+    event_t rows;
+
+    function void put(int r, int c, int et);
+      rows[r][16 * c +: 10] = 10'(et);
+    endfunction
+
+    function int get(int r, int c);
+      return int'(rows[r][16 * c +: 10]);
+    endfunction
+
+    function void fill(int first_row, int last_row, int first_col, int last_col, int et);
+      for (int r = first_row; r <= last_row; r++)
+        for (int c = first_col; c <= last_col; c++)
+          put(r, c, et);
+    endfunction
+  endclass
+
+  class stimulus;
+    int unsigned state;
+    isolation_model model;
+
+    function new(int run_seed);
+      state = 32'h9e37_79b9 ^ (32'(run_seed) * 32'h0101_0101);
+      model = new();
+    endfunction
+
+    // xorshift, the same sequence in every simulator
+    function int unsigned word();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(word() % 32'(high - low + 1));
+    endfunction
+
+    function row_t random_row();
+      row_t row;
+      for (int i = 0; i < 12; i++)
+        row[32 * i +: 32] = word();
+      return row;
+    endfunction
+
+    function tower_event blank();
+      tower_event ev;
+      ev = new();
+      for (int r = 0; r < ROWS; r++)
+        for (int c = 0; c < COLS; c++)
+          ev.rows[r][16 * c +: 16] = {6'(word()), 10'd0};
+      return ev;
+    endfunction
+
+    // Pileup mostly below level, with a thin tail
+    function tower_event pileup(int level);
+      tower_event ev;
+      ev = blank();
+      for (int r = 0; r < ROWS; r++)
+        for (int c = 0; c < COLS; c++)
+          ev.put(r, c, range(0, 15) == 0 ? range(0, 3 * level + 3) : range(0, level));
+      return ev;
+    endfunction
+
+    // A shower around (r, c) that keeps (r, c) as the local maximum
+    function void cluster(tower_event ev, int r, int c, int et);
+      for (int dr = -1; dr <= 1; dr++)
+        for (int dc = -1; dc <= 1; dc++)
+          ev.put(r + dr, c + dc, range(0, et / 3));
+      ev.put(r, c, et);
+    endfunction
+
+    function void random_cluster(tower_event ev, int first_row, int last_row, int first_col, int last_col,
+                                 int low, int high);
+      int r;
+      int c;
+      int et;
+      r = range(first_row, last_row);
+      c = range(first_col, last_col);
+      et = range(low, high);
+      cluster(ev, r, c, et);
+    endfunction
+
+    function tower_event realistic();
+      tower_event ev;
+      ev = pileup(range(0, 6));
+      for (int i = range(0, 7); i > 0; i--)
+        random_cluster(ev, 3, 44, 3, 20, 15, 700);
+      return ev;
+    endfunction
+
+    function isolation_settings realistic_settings();
+      isolation_settings s;
+      int base [EDGES] = '{12, 24, 40, 64, 100, 160, 260};
+      s = new();
+      for (int i = 0; i < ROWS * COLS; i++)
+        s.mask[i] = range(0, 199) == 0;
+      s.seed_threshold = 10'(range(8, 24));
+      s.shift = 4'(range(6, 8));
+      foreach (s.edges[k])
+        s.edges[k] = 14'(base[k] + range(0, 10));
+      foreach (s.area[h])
+        s.area[h] = 8'(range(60, 200));
+      foreach (s.threshold[h, b])
+        s.threshold[h][b] = 8'(range(6, 30) << (s.shift - 6));
+      return s;
+    endfunction
+
+    // Chain with every second bit set, offset by phase. One shift turns it
+    // into the other phase, so a new setting costs one ring cycle.
+    function chain_t stripe_chain(int phase);
+      chain_t image;
+      for (int i = 0; i < CHAIN_BITS; i++)
+        image[i] = 1'((i + phase) % 2);
+      return image;
+    endfunction
+
+    function isolation_settings stripe_settings(int phase);
+      isolation_settings s;
+      s = new();
+      s.from_chain(stripe_chain(phase));
+      return s;
+    endfunction
+
+    // Masks and seed threshold of one setting, tables of the other
+    function isolation_settings mixed(isolation_settings masks, isolation_settings tables);
+      isolation_settings s;
+      s = tables.copy();
+      s.mask = masks.mask;
+      s.seed_threshold = masks.seed_threshold;
+      return s;
+    endfunction
+
+    function bit separates(tower_event ev, isolation_settings a, isolation_settings b);
+      cands_t out_a;
+      cands_t out_b;
+      cands_t mix_ab;
+      cands_t mix_ba;
+      out_a = model.evaluate(ev.rows, a);
+      out_b = model.evaluate(ev.rows, b);
+      mix_ab = model.evaluate(ev.rows, mixed(a, b));
+      mix_ba = model.evaluate(ev.rows, mixed(b, a));
+      return out_a != out_b && mix_ab != out_a && mix_ab != out_b && mix_ba != out_a && mix_ba != out_b;
+    endfunction
+
+    // Probe for the stripe settings: bright towers in even and odd columns,
+    // with annulus energy so that the isolation test depends on the tables.
+    // Returns null when no probe separates the phases.
+    function tower_event stripe_probe();
+      tower_event ev;
+      isolation_settings even_phase;
+      isolation_settings odd_phase;
+      even_phase = stripe_settings(0);
+      odd_phase = stripe_settings(1);
+      for (int attempt = 0; attempt < 50; attempt++) begin
+        ev = pileup(3);
+        for (int i = 0; i < 6; i++) begin
+          int r;
+          int c;
+          r = 4 + 7 * i + range(0, 2);
+          c = range(3, 18);
+          ev.put(r, c, range(700, 1000));
+          ev.put(r, c + 2, range(700, 1000));
+          r += range(-3, 3);
+          c = range(c - 3, c + 3);
+          ev.put(r, c, range(100, 600));
+        end
+        if (separates(ev, even_phase, odd_phase))
+          return ev;
+      end
+      return null;
+    endfunction
+
+    // Settings pair around the shift 7 / 26 against shift 8 / 52 example
+    function isolation_settings pair_settings(bit second);
+      isolation_settings s;
+      s = new();
+      s.mask[0] = 1'b1;
+      s.mask[ROWS * COLS - 1] = 1'b1;
+      s.seed_threshold = second ? 10'd150 : 10'd100;
+      s.shift = second ? 4'd8 : 4'd7;
+      foreach (s.edges[k])
+        s.edges[k] = 14'((second ? 90 : 100) + 150 * k);
+      foreach (s.threshold[h, b])
+        s.threshold[h][b] = second ? 8'd52 : 8'd26;
+      if (second) begin
+        s.mask[COLS * 30 + 6] = 1'b1;
+        s.area[14] = 8'd255;
+      end
+      return s;
+    endfunction
+
+    // E = 200 seeds with annulus 30, 50 and 60, a seed of 300 that the
+    // second setting masks and one of 120 under its seed threshold
+    function tower_event pair_probe();
+      tower_event ev;
+      int offset;
+      ev = blank();
+      offset = range(0, 2);
+      ev.put(10 + offset, 10, 200);
+      ev.put(10 + offset, 13, 30);
+      ev.put(20 + offset, 14, 200);
+      ev.put(20 + offset, 17, 50);
+      ev.put(30, 6, 300);
+      ev.put(38, 18, 200);
+      ev.put(38, 15, 60);
+      ev.put(5, 20, 120);
+      return ev;
+    endfunction
+
+    // Seven towers in a U, a diagonal pair and an anti-diagonal pair
+    function tower_event plateaus();
+      tower_event ev;
+      ev = blank();
+      ev.fill(10, 12, 8, 8, 40);
+      ev.fill(10, 12, 10, 10, 40);
+      ev.put(12, 9, 40);
+      ev.put(20, 5, 40);
+      ev.put(21, 6, 40);
+      ev.put(30, 16, 40);
+      ev.put(31, 15, 40);
+      return ev;
+    endfunction
+
+    function tower_event flat(int et);
+      tower_event ev;
+      ev = blank();
+      ev.fill(0, ROWS - 1, 0, COLS - 1, et);
+      return ev;
+    endfunction
+
+    // Thirty maxima. Every third has a low seed but the largest core.
+    function tower_event maxima();
+      tower_event ev;
+      ev = pileup(1);
+      for (int i = 0; i < 30; i++) begin
+        int r;
+        int c;
+        r = 4 + 4 * (i / 5);
+        c = 4 + 4 * (i % 5);
+        if (i % 3 == 0) begin
+          ev.fill(r - 1, r + 1, c - 1, c + 1, 90 + i);
+          ev.put(r, c, 91 + i);
+        end else begin
+          ev.fill(r - 1, r + 1, c - 1, c + 1, 0);
+          ev.put(r, c, 200 + 7 * i);
+        end
+      end
+      return ev;
+    endfunction
+
+    // Fourteen seeds of equal ET, or nine cores in three equal groups
+    function tower_event equal_seeds();
+      tower_event ev;
+      ev = blank();
+      for (int i = 0; i < 14; i++)
+        ev.put(4 + 3 * (i / 4), 4 + 4 * (i % 4) + (i / 4) % 2, 80);
+      return ev;
+    endfunction
+
+    function tower_event equal_cores();
+      tower_event ev;
+      ev = blank();
+      for (int i = 0; i < 9; i++) begin
+        ev.put(6 + 4 * i, 5 + 2 * (i % 7), 60 + 5 * (i % 3));
+        ev.put(6 + 4 * i, 6 + 2 * (i % 7), 5 * (2 - i % 3));
+      end
+      return ev;
+    endfunction
+
+    // Seeds in columns 3, 4, 5, 18, 19 and 20, cores on and next to the ET edges
+    function tower_event eta_bins(int turn);
+      tower_event ev;
+      int cols [6] = '{3, 4, 5, 18, 19, 20};
+      int cores [7] = '{30, 59, 60, 89, 90, 150, 249};
+      ev = pileup(1);
+      for (int i = 0; i < 6; i++) begin
+        int r;
+        r = 5 + 7 * i;
+        ev.put(r, cols[i], cores[(i + turn) % 7]);
+        ev.put(r + 2, cols[i] + (i < 3 ? 3 : -3), range(5, 40));
+      end
+      return ev;
+    endfunction
+
+    // Seeds in rows 42, 43 and 44 over a pileup level, and a few earlier ones
+    function tower_event late_seeds(int level);
+      tower_event ev;
+      ev = pileup(level);
+      random_cluster(ev, 42, 42, 3, 8, 60, 400);
+      random_cluster(ev, 43, 43, 10, 14, 60, 400);
+      random_cluster(ev, 44, 44, 16, 20, 60, 400);
+      for (int i = range(0, 9); i > 0; i--)
+        random_cluster(ev, 3, 38, 3, 20, 60, 900);
+      return ev;
+    endfunction
+  endclass
+
+  stimulus gen;
+
+  task automatic send_event(tower_event ev);
+    for (int r = 0; r < ROWS; r++) begin
+      stream_row = r;
+      drive_row(1'b1, r == 0, ev.rows[r]);
+    end
+    stream_row = -1;
+  endtask
+
+  task automatic send_rows(tower_event ev, int first, int last);
+    for (int r = first; r <= last; r++) begin
+      stream_row = r;
+      drive_row(1'b1, r == first, ev.rows[r]);
+    end
+    stream_row = -1;
+  endtask
+
+  function automatic tower_event stripe_probe();
+    tower_event ev;
+    ev = gen.stripe_probe();
+    if (ev == null) begin
+      fail("bench: no stripe probe separates the two phases");
+      ev = gen.blank();
+    end
+    return ev;
+  endfunction
+
+  // Summary and verdict
+  task automatic finish_run();
+    idle(2);
+    wait_outputs();
+    repeat (4)
+      @(negedge clk);
+    $display("run %s seed %0d: %0d events, %0d words checked, %0d with either setting, %0d dropped, %0d restarts, %0d applies, %0d frozen accesses",
+             test_name, seed, events_done, words_checked, either_events, dropped_events, restarts, applies, frozen_accesses);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    isolation_settings settings;
+    int gap;
+    int worst;
+    int passed;
+    int candidates;
+    settings = gen.realistic_settings();
+    start_up();
+    load(settings);
+    wait_settled();
+    passed = 0;
+    candidates = 0;
+    for (int k = 0; k < 120; k++) begin
+      tower_event ev;
+      cands_t cands;
+      ev = gen.realistic();
+      cands = gen.model.evaluate(ev.rows, settings);
+      foreach (cands[i])
+        if (cands[i] != 0) begin
+          candidates++;
+          passed += cands[i][25];
+        end
+      send_event(ev);
+    end
+    idle(1);
+    wait_outputs();
+    worst = 0;
+    for (int i = 1; i < first_words.size(); i++) begin
+      gap = first_words[i] - first_words[i - 1];
+      if (gap > worst)
+        worst = gap;
+    end
+    if (first_words.size() != 120)
+      fail($sformatf("workload: %0d first words for 120 events", first_words.size()));
+    $display("workload: %0d of %0d candidates isolated", passed, candidates);
+    $display("FIGURE cycles_per_event %0d", worst);
+  endtask
+
+  // Seeds in rows 42 to 44 of every event, median high and low in turn
+  task automatic run_late_seeds();
+    isolation_settings settings;
+    int previous_median;
+    int sensitive;
+    settings = gen.realistic_settings();
+    settings.seed_threshold = 10'd20;
+    settings.shift = 4'd7;
+    foreach (settings.area[h])
+      settings.area[h] = 8'(gen.range(150, 200));
+    foreach (settings.threshold[h, b])
+      settings.threshold[h][b] = 8'(gen.range(15, 40));
+    start_up();
+    load(settings);
+    wait_settled();
+    previous_median = -1;
+    sensitive = 0;
+    for (int k = 0; k < 40; k++) begin
+      tower_event ev;
+      cands_t own;
+      cands_t other;
+      bit late;
+      int attempt;
+      int median;
+      attempt = 0;
+      do begin
+        ev = gen.late_seeds(k % 2 == 0 ? gen.range(8, 14) : gen.range(0, 3));
+        own = gen.model.evaluate(ev.rows, settings);
+        median = int'(gen.model.median);
+        late = 1'b0;
+        foreach (gen.model.seed_row[i])
+          if (gen.model.seed_row[i] >= 42)
+            late = 1'b1;
+        attempt++;
+      end while ((!late || median == previous_median) && attempt < 20);
+      if (!late || median == previous_median)
+        fail("bench: no event with late seeds and a new median");
+
+      // does the previous event's median change this one's candidates
+      if (previous_median >= 0) begin
+        gen.model.median_override = previous_median;
+        other = gen.model.evaluate(ev.rows, settings);
+        gen.model.median_override = -1;
+        if (other != own)
+          sensitive++;
+      end
+      previous_median = median;
+      send_event(ev);
+    end
+    $display("late_seeds: %0d of 39 events change with the previous event's median", sensitive);
+  endtask
+
+  // Plateaus, ties, extreme data, eta bins, restarts and extra rows
+  task automatic run_contents();
+    isolation_settings settings;
+    isolation_settings masked;
+    tower_event ev;
+    tower_event other;
+    int edges [EDGES] = '{150, 30, 700, 60, 400, 90, 250};
+    settings = new();
+    settings.seed_threshold = 10'd10;
+    settings.shift = 4'd6;
+    foreach (settings.edges[k])
+      settings.edges[k] = 14'(edges[k]);
+    foreach (settings.area[h])
+      settings.area[h] = 8'(8 * h + 4);
+    foreach (settings.threshold[h, b])
+      settings.threshold[h][b] = (h + b) % 2 == 0 ? 8'd255 : 8'd0;
+    settings.mask[COLS * 46 + 1] = 1'b1;
+    start_up();
+    load(settings);
+    wait_settled();
+
+    // U, diagonal and anti-diagonal pairs
+    send_event(gen.plateaus());
+    idle(3);
+
+    // flat 1023, a 1023 block, all zero
+    send_event(gen.flat(1023));
+    ev = gen.pileup(2);
+    ev.fill(10, 20, 5, 15, 1023);
+    send_event(ev);
+    send_event(gen.flat(0));
+
+    // more maxima than seeds, low seeds with the largest cores
+    send_event(gen.maxima());
+
+    // three seeds, five empty slots
+    ev = gen.pileup(2);
+    gen.cluster(ev, 7, 7, 300);
+    gen.cluster(ev, 25, 12, 80);
+    gen.cluster(ev, 40, 19, 500);
+    send_event(ev);
+
+    // equal seed ET beyond twelve, equal core ET
+    send_event(gen.equal_seeds());
+    send_event(gen.equal_cores());
+
+    // eta bins at the clamped columns
+    for (int turn = 0; turn < 3; turn++)
+      send_event(gen.eta_bins(turn));
+
+    // restart during replay of the previous event, at row 20 and at row 47
+    ev = gen.realistic();
+    send_event(ev);
+    other = gen.realistic();
+    send_rows(other, 0, 20);
+    send_event(gen.realistic());
+    other = gen.realistic();
+    send_rows(other, 0, 46);
+    send_event(gen.realistic());
+
+    // extra rows after row 47, a start without valid, rows with no event open
+    ev = gen.realistic();
+    send_event(ev);
+    for (int i = 0; i < 5; i++)
+      drive_row(1'b1, 1'b0, gen.random_row());
+    drive_row(1'b0, 1'b1, gen.random_row());
+    idle(10);
+    ev = gen.realistic();
+    send_rows(ev, 0, 10);
+    drive_row(1'b0, 1'b1, gen.random_row());
+    for (int r = 11; r < ROWS; r++)
+      drive_row(1'b1, 1'b0, ev.rows[r]);
+    send_event(gen.realistic());
+
+    // every tower masked
+    wait_outputs();
+    masked = settings.copy();
+    masked.mask = '1;
+    load(masked);
+    wait_settled();
+    send_event(gen.realistic());
+    send_event(gen.flat(1023));
+  endtask
+
+  // Applies in a back-to-back stream
+  bit streaming = 1'b0;
+  int probe_kind = 0;
+
+  task automatic stream();
+    while (streaming)
+      send_event(probe_kind == 0 ? gen.pair_probe() : stripe_probe());
+  endtask
+
+  task automatic apply_at_row(int row);
+    ring_wait_idle();
+    while (stream_row != row)
+      @(negedge clk);
+    ring_drive(1'b0, 1'b1, 1'b0);
+    ring_drive(1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_apply_traffic();
+    isolation_settings first;
+    isolation_settings second;
+    int rows [4] = '{20, 46, 1, 33};
+    first = gen.pair_settings(1'b0);
+    second = gen.pair_settings(1'b1);
+    if (!gen.separates(gen.pair_probe(), first, second))
+      fail("bench: the pair probe does not separate the two settings");
+    start_up();
+    load(first);
+    wait_settled();
+    streaming = 1'b1;
+    probe_kind = 0;
+    fork
+      stream();
+    join_none
+
+    // full reloads while the stream runs
+    foreach (rows[i]) begin
+      ring_wait_idle();
+      shift_bits(i % 2 == 0 ? second.to_chain() : first.to_chain(), CHAIN_BITS);
+      apply_at_row(rows[i]);
+      ring_idle(100);
+    end
+
+    // stripe settings, one shift each, applied at every third row
+    ring_wait_idle();
+    shift_bits(gen.stripe_chain(0), CHAIN_BITS);
+    apply_at_row(5);
+    probe_kind = 1;
+    for (int row = 0; row < ROWS; row += 3) begin
+      ring_wait_idle();
+      shift_bits(gen.stripe_chain((row / 3) % 2 == 0 ? 1 : 0) >> (CHAIN_BITS - 1), 1);
+      apply_at_row(row);
+    end
+    ring_wait_idle();
+    streaming = 1'b0;
+    wait_outputs();
+    shift_bits(first.to_chain(), CHAIN_BITS);
+  endtask
+
+  // Stalls, late rows and restarts while an apply waits
+  task automatic run_apply_stall();
+    isolation_settings first;
+    isolation_settings second;
+    tower_event ev;
+    int frozen_at;
+    first = gen.pair_settings(1'b0);
+    second = gen.pair_settings(1'b1);
+    start_up();
+    load(first);
+    wait_settled();
+    send_event(gen.pair_probe());
+    ring_wait_idle();
+    shift_bits(second.to_chain(), CHAIN_BITS);
+
+    // stall after row 20: dropped at the wait limit, shifts taken 80 ring cycles after the apply
+    ev = gen.pair_probe();
+    fork
+      begin
+        send_rows(ev, 0, 20);
+        idle(320);
+        for (int r = 21; r < ROWS; r++)
+          drive_row(1'b1, 1'b0, ev.rows[r]);
+        send_event(gen.pair_probe());
+        send_event(gen.pair_probe());
+      end
+      begin
+        while (stream_row != 20)
+          @(negedge clk);
+        repeat (12)
+          @(negedge clk);
+        frozen_margin = 50;
+        apply();
+        frozen_margin = 2;
+        frozen_at = apply_at;
+        ring_idle(3);
+        ring_drive(1'b1, 1'b0, 1'b1);
+        ring_idle(5);
+        ring_drive(1'b0, 1'b1, 1'b0);
+        ring_idle(10);
+        ring_drive(1'b1, 1'b1, 1'b0);
+        ring_drive(1'b0, 1'b0, 1'b0);
+        while (ring_cycle + 1 < frozen_at + FROZEN_LIMIT)
+          ring_drive(1'b0, 1'b0, 1'b0);
+        shift_bits(first.to_chain(), CHAIN_BITS);
+      end
+    join
+    if (dropped_events != 1)
+      fail($sformatf("bench: %0d events dropped by the wait limit, expected 1", dropped_events));
+
+    // rows 46 and 47 come 20 cycles late while the apply waits
+    wait_outputs();
+    ev = gen.pair_probe();
+    fork
+      begin
+        send_rows(ev, 0, 45);
+        idle(20);
+        for (int r = 46; r < ROWS; r++)
+          drive_row(1'b1, 1'b0, ev.rows[r]);
+        send_event(gen.pair_probe());
+        send_event(gen.pair_probe());
+      end
+      begin
+        while (stream_row != 10)
+          @(negedge clk);
+        apply();
+      end
+    join
+    ring_wait_idle();
+    shift_bits(second.to_chain(), CHAIN_BITS);
+
+    // repeated early starts, the last event completes before the wait limit
+    wait_outputs();
+    fork
+      begin
+        repeat (8) begin
+          ev = gen.pair_probe();
+          send_rows(ev, 0, gen.range(12, 25));
+        end
+        send_event(gen.pair_probe());
+        send_event(gen.pair_probe());
+      end
+      begin
+        while (stream_row != 10)
+          @(negedge clk);
+        apply();
+      end
+    join
+    ring_wait_idle();
+    shift_bits(first.to_chain(), CHAIN_BITS);
+
+    // repeated early starts past the wait limit, none near it
+    wait_outputs();
+    fork
+      begin
+        while (!(pending && cycle > pending_from + 200)) begin
+          ev = gen.pair_probe();
+          send_rows(ev, 0, gen.range(3, 20));
+        end
+        while (cycle < pending_from + WAIT_LIMIT - 30)
+          send_rows(gen.pair_probe(), 0, 10);
+        send_rows(gen.pair_probe(), 0, 38);
+        idle(pending_from + WAIT_LIMIT + 24 - cycle);
+        send_event(gen.pair_probe());
+        send_event(gen.pair_probe());
+      end
+      begin
+        repeat (30)
+          @(negedge clk);
+        frozen_margin = 50;
+        apply();
+        frozen_margin = 2;
+        frozen_at = apply_at;
+        while (ring_cycle + 1 < frozen_at + FROZEN_LIMIT)
+          ring_drive(1'b0, 1'b0, 1'b0);
+        shift_bits(second.to_chain(), CHAIN_BITS);
+      end
+    join
+    if (dropped_events != 2)
+      fail($sformatf("bench: %0d events dropped by the wait limit, expected 2", dropped_events));
+  endtask
+
+  // Configure and read back with no traffic, second apply while pending
+  task automatic run_config();
+    isolation_settings settings [3];
+    foreach (settings[i])
+      settings[i] = gen.realistic_settings();
+    start_up();
+    load(settings[0]);
+    wait_settled();
+    repeat (3)
+      send_event(gen.realistic());
+    wait_outputs();
+
+    // read back while loading the next one, then apply twice
+    shift_bits(settings[1].to_chain(), CHAIN_BITS);
+    ring_wait_idle();
+    ring_drive(1'b0, 1'b1, 1'b0);
+    ring_drive(1'b0, 1'b1, 1'b0);
+    ring_drive(1'b1, 1'b0, 1'b1);
+    ring_drive(1'b0, 1'b0, 1'b0);
+
+    // first event 12 cycles after the apply edge uses the new settings
+    while (cycle < pending_from + 11)
+      @(negedge clk);
+    repeat (4)
+      send_event(gen.realistic());
+
+    // status reads 2, then apply and shift together
+    ring_wait_idle();
+    shift_bits(settings[2].to_chain(), CHAIN_BITS);
+    ring_wait_idle();
+    ring_drive(1'b1, 1'b1, 1'b0);
+    ring_drive(1'b0, 1'b0, 1'b0);
+    repeat (4)
+      send_event(gen.realistic());
+    ring_wait_idle();
+    shift_bits(settings[0].to_chain(), CHAIN_BITS);
+    apply();
+    wait_settled();
+    repeat (2)
+      send_event(gen.realistic());
+  endtask
+
+  // Settings flip between the stripe phases with one shift
+  int phase = 0;
+
+  task automatic flip_phase();
+    ring_wait_idle();
+    phase = 1 - phase;
+    shift_bits(gen.stripe_chain(phase) >> (CHAIN_BITS - 1), 1);
+  endtask
+
+  task automatic probe_and_wait();
+    send_event(stripe_probe());
+    wait_outputs();
+  endtask
+
+  // kind 0: core reset, 1: ring reset, 2: both
+  task automatic reset_of(int kind);
+    case (kind)
+      0: core_reset(1'b0);
+      1: ring_reset();
+      default: core_reset(1'b1);
+    endcase
+  endtask
+
+  task automatic run_resets(int kind);
+    tower_event ev;
+    start_up();
+    ring_wait_idle();
+    shift_bits(gen.stripe_chain(0), CHAIN_BITS);
+    apply();
+    wait_settled();
+    probe_and_wait();
+
+    // handshake with no traffic, reset d core cycles after the apply edge
+    for (int d = 0; d <= 44; d += 2) begin
+      int applies_before;
+      flip_phase();
+      applies_before = applies;
+      fork
+        apply();
+      join_none
+      while (applies == applies_before)
+        @(negedge clk);
+      while (cycle < pending_from + d)
+        @(negedge clk);
+      reset_of(kind);
+      idle(gen.range(2, 12));
+      wait_settled();
+      probe_and_wait();
+    end
+
+    // apply at row 10 of a stream, reset around the end of that event
+    probe_kind = 1;
+    for (int d = -6; d <= 40; d += 4) begin
+      int last;
+      flip_phase();
+      streaming = 1'b1;
+      fork
+        stream();
+      join_none
+      ring_wait_idle();
+      while (stream_row != 10)
+        @(negedge clk);
+      last = cycle + 37;
+      ring_drive(1'b0, 1'b1, 1'b0);
+      ring_drive(1'b0, 1'b0, 1'b0);
+      while (cycle < last + d)
+        @(negedge clk);
+      reset_of(kind);
+      repeat (100)
+        @(negedge clk);
+      streaming = 1'b0;
+      wait_settled();
+      wait_outputs();
+      probe_and_wait();
+    end
+
+    // first accesses after the reset, one cycle early and on time
+    if (kind != 1) begin
+      ev = stripe_probe();
+      reset_of(kind);
+      send_event(ev);
+      idle(LATENCY + 4);
+      reset_of(kind);
+      idle(1);
+      send_event(ev);
+      wait_outputs();
+    end
+    if (kind != 0) begin
+      flip_phase();
+      ring_reset();
+      ring_drive(1'b0, 1'b1, 1'b0);
+      ring_drive(1'b0, 1'b1, 1'b0);
+      ring_drive(1'b0, 1'b0, 1'b0);
+      wait_settled();
+      probe_and_wait();
+    end
+
+    // reset in the middle of a shift, which goes on through it
+    ring_wait_idle();
+    fork
+      shift_bits(gen.stripe_chain(phase) ^ {CHAIN_BITS / 8{8'h0f}}, CHAIN_BITS);
+      begin
+        repeat (1000)
+          @(negedge ring_clk);
+        reset_of(kind);
+      end
+    join
+    wait_settled();
+    probe_and_wait();
+
+    // reset while the core waits for a stalled event
+    ring_wait_idle();
+    phase = 1 - phase;
+    shift_bits(gen.stripe_chain(phase), CHAIN_BITS);
+    ev = stripe_probe();
+    fork
+      begin
+        send_rows(ev, 0, 20);
+        idle(150);
+        for (int r = 21; r < ROWS; r++)
+          drive_row(1'b1, 1'b0, ev.rows[r]);
+        send_event(stripe_probe());
+      end
+      begin
+        while (stream_row != 20)
+          @(negedge clk);
+        repeat (6)
+          @(negedge clk);
+        apply();
+        repeat (60)
+          @(negedge clk);
+        reset_of(kind);
+      end
+    join
+    wait_settled();
+    wait_outputs();
+    probe_and_wait();
+
+    // reads back status and chain
+    ring_wait_idle();
+    shift_bits(gen.stripe_chain(1 - phase), CHAIN_BITS);
+  endtask
+
+  // Random traffic with reloads and applies at random times
+  task automatic run_random();
+    isolation_settings settings;
+    settings = gen.realistic_settings();
+    start_up();
+    load(settings);
+    wait_settled();
+    noisy_idle = 1'b1;
+    fork
+      begin
+        for (int k = 0; k < 400; k++) begin
+          tower_event ev;
+          int choice;
+          ev = gen.realistic();
+          choice = gen.range(0, 99);
+          if (choice < 6) begin
+            tower_event partial;
+            partial = gen.realistic();
+            send_rows(partial, 0, gen.range(1, 46));
+          end
+          send_event(ev);
+          if (choice >= 90)
+            for (int i = gen.range(1, 4); i > 0; i--)
+              drive_row(1'b1, 1'b0, gen.random_row());
+          if (choice % 4 == 0)
+            idle(gen.range(1, 30));
+        end
+      end
+      begin
+        repeat (3) begin
+          ring_wait_idle();
+          shift_bits(gen.realistic_settings().to_chain(), CHAIN_BITS);
+          ring_idle(gen.range(0, 300));
+          apply();
+        end
+      end
+    join
+  endtask
+
+  // Main
+  initial begin
+    int misses;
+    isolation_settings zero_settings;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    gen = new(seed);
+    zero_settings = new();
+    versions.push_back(zero_settings);
+    version_images.push_back('0);
+    current = '{0};
+
+    misses = check_examples();
+    if (misses != 0)
+      fail($sformatf("reference model misses %0d worked examples", misses));
+
+    case (test_name)
+      "workload": begin
+        watchdog_us = 200.0;
+        run_workload();
+      end
+      "late_seeds": begin
+        watchdog_us = 200.0;
+        run_late_seeds();
+      end
+      "contents": begin
+        watchdog_us = 300.0;
+        run_contents();
+      end
+      "apply_traffic": begin
+        watchdog_us = 700.0;
+        run_apply_traffic();
+      end
+      "apply_stall": begin
+        watchdog_us = 700.0;
+        run_apply_stall();
+      end
+      "config": begin
+        watchdog_us = 700.0;
+        run_config();
+      end
+      "reset_core": begin
+        watchdog_us = 500.0;
+        run_resets(0);
+      end
+      "reset_ring": begin
+        watchdog_us = 500.0;
+        run_resets(1);
+      end
+      "reset_both": begin
+        watchdog_us = 500.0;
+        run_resets(2);
+      end
+      "random": begin
+        watchdog_us = 500.0;
+        run_random();
+      end
+      default:
+        fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
