@@ -17,8 +17,14 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 # Equivalence with the RTL: $(EQUIV) NETLIST
 EQUIV = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh
 
-# Testbench, built as sign-off builds it
-SIM_BUILD = verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) -DFUNCTIONAL
+# Testbench, built as sign-off builds it: split functions and -O1, without
+# which the C++ compile of the whole block takes over half an hour
+SIM_BUILD = verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) -DFUNCTIONAL \
+  --x-initial unique --x-assign unique --output-groups $(SIM_THREADS) --output-split-cfuncs 1000 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE="
+
+# Four-state simulation: $(SIM4) -f FILES.f --top TOP --seed N
+SIM4 = poppy sim
 
 # Lint with the team's rules, then with the simulator's
 # Cell and SRAM models are read as trusted files.
