@@ -11,7 +11,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place equiv sim lint clean FORCE
+.PHONY: all synth floorplan scan pdn place equiv sim lint clean ci FORCE
 
 all: place
 
@@ -72,7 +72,7 @@ $(eval $(call layout_stage,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_sca
 $(eval $(call layout_stage,power_grid,$(PNR_DIR)/2_scan.odb,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,global_place,$(PNR_DIR)/3_pdn.odb,$(PNR_DIR)/4_gplace.odb))
 $(eval $(call layout_stage,scan_stitch,$(PNR_DIR)/4_gplace.odb,$(PNR_DIR)/5_stitch.odb))
-$(eval $(call layout_stage,detail_place,$(PNR_DIR)/5_stitch.odb,$(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place.def))
+$(eval $(call layout_stage,detail_place,$(PNR_DIR)/5_stitch.odb,$(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place.def $(PNR_DIR)/6_place.v))
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -101,3 +101,18 @@ lint:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(SIM_DIR) $(LINT_DIR) $(HASH_DIR) $(LOG_DIR)
+
+# Continuous integration
+# Sign-off's function checks on the RTL and bench, the flow at full size,
+# sign-off's early checks on the placed design, our own floorplan, flow and
+# slack checks, and equivalence of the placed netlist with the RTL.
+SIGNOFF_RUN := signoff run signoff/$(TOP).toml
+CI_FUNCTION := lock,design,bench
+
+ci: place
+	$(SIGNOFF_RUN) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF_RUN) --early $(PNR_DIR)/6_place.def --out $(BUILD)/signoff/ci_early
+	$(PNR) scripts/check_floorplan.tcl
+	$(PNR) scripts/check_flow.tcl
+	scripts/check_slack.py $(PNR_DIR)/reports/6_place_timing.rpt
+	$(EQUIV) $(PNR_DIR)/6_place.v scan

@@ -22,6 +22,13 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Design rules for repair
+# The kit allows 2.5 ns of slew, which lets a weak gate drive a net across the
+# die. We repair to 0.75 ns, and to the fanout of 8 that sign-off holds every
+# net to on this kit.
+set_max_transition 0.75 [current_design]
+set_max_fanout 8 [current_design]
+
 # Port budgets, from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -23,6 +23,14 @@ repair_design -max_wire_length $max_wire_length
 
 # Legal placement
 detailed_placement
+
+# Setup repair with ideal clocks
+# The placer leaves some long nets between the masked-row registers and the
+# histogram's bin decoders, so the data paths are sized and buffered now,
+# ahead of the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_place_illegal.rpt
 
 # Timing with ideal clocks and the scan flops in place
@@ -44,6 +52,7 @@ report_design_area
 
 write_db $pnr_dir/6_place.odb
 write_def $pnr_dir/6_place.def
+write_verilog $pnr_dir/6_place.v
 
 # Picture
 exec env QT_QPA_PLATFORM=offscreen STAGE=6_place openroad -gui -exit \

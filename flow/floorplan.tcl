@@ -81,13 +81,19 @@ foreach layer $keepout_layers {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     [um $keepout_x1] [um $keepout_y1] [um $keepout_x2] [um $keepout_y2]
 }
-# The rails follow the rows, so the rows stop at the keep-out too
+# The rails follow the rows, so the rows stop at the keep-out too. A rail
+# that ends within its spacing of the keep-out's Metal1 obstruction is left
+# out by the grid, so the rows stop a margin short of it.
+set row_x1 [expr {$keepout_x1 - $keepout_row_margin}]
+set row_y1 [expr {$keepout_y1 - $keepout_row_margin}]
+set row_x2 [expr {$keepout_x2 + $keepout_row_margin}]
+set row_y2 [expr {$keepout_y2 + $keepout_row_margin}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [um $keepout_y1] || [$box yMin] >= [um $keepout_y2]} {
+  if {[$box yMax] <= [um $row_y1] || [$box yMin] >= [um $row_y2]} {
     continue
   }
-  if {[$box xMax] <= [um $keepout_x1] || [$box xMin] >= [um $keepout_x2]} {
+  if {[$box xMax] <= [um $row_x1] || [$box xMin] >= [um $row_x2]} {
     continue
   }
   set site [$row getSite]
@@ -98,11 +104,11 @@ foreach row [$block getRows] {
   set x_high [$box xMax]
   set y [$box yMin]
   odb::dbRow_destroy $row
-  set west_sites [expr {([um $keepout_x1] - $x_low) / $site_dbu}]
+  set west_sites [expr {([um $row_x1] - $x_low) / $site_dbu}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $x_low $y $orient HORIZONTAL $west_sites $site_dbu
   }
-  set east_start [expr {$x_low + int(ceil(double([um $keepout_x2] - $x_low) / $site_dbu)) * $site_dbu}]
+  set east_start [expr {$x_low + int(ceil(double([um $row_x2] - $x_low) / $site_dbu)) * $site_dbu}]
   set east_sites [expr {($x_high - $east_start) / $site_dbu}]
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_dbu

@@ -41,8 +41,8 @@ set row_height 3.78
 set manufacturing_grid 0.005
 
 # Floorplan: outline
-set die_width 2470.0
-set die_height 1780.0
+set die_width 2530.0
+set die_height 1822.0
 set core_margin 40.0
 set core_box [list \
   [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}] \
@@ -94,6 +94,7 @@ set keepout_box [list \
   [expr {[lindex $keepout_center 0] + $keepout_size / 2.0}] \
   [expr {[lindex $keepout_center 1] + $keepout_size / 2.0}]]
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set keepout_row_margin 1.0
 
 # Floorplan: regions by unit
 # The lane regions stop short of their slots by a margin, which leaves room
@@ -167,6 +168,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.72
 set place_seed 1
 set max_wire_length 1500
+set place_setup_margin 0.05
 
 # Scan
 set scan_flop_map {
@@ -179,3 +181,38 @@ set scan_flop_pattern {^sg13g2_sdfrbpq?_[0-9]+$}
 set scan_domains {clk 16 ring_clk 2}
 set sync_first_stage_pattern {\.meta(\$|$)}
 set scan_chain_file $pnr_dir/scan_chains.txt
+
+# Corners
+# Setup is repaired and judged at the slow corner, hold at both.
+set corners {slow fast}
+set fast_lib_files [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set clock_trunk_rule clock_trunk
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_rule_layers Metal4:Metal5
+set setup_margin 0.0
+set hold_margin 0.1
+
+# The capture flops of each SRAM sit behind their own clock gate, which gets
+# up to sram_lead of extra delay, one buffer at a time, until the read path
+# meets read_slack_target.
+set capture_gate_pattern {^u_buffer\.g_pair\[[0-9]+\]\.u_capture_gate_[ab]\.u_cell$}
+set sram_lead 0.3
+set read_slack_target 0.15
+set lead_buffer_cell sg13g2_buf_1
+
+# Global route
+# Crowding Metal2 slows detailed routing most, so it keeps the least of its
+# capacity for the global router.
+set routing_adjustments {
+  Metal1 0.15
+  Metal2 0.65
+  Metal3 0.5
+  Metal4-Metal5 0.15
+}
+set antenna_diode_cell sg13g2_antennanp

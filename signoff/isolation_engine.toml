@@ -29,4 +29,4 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
