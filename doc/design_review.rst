@@ -30,8 +30,8 @@ First review
        the seed's event. The replay bus carries the event parity, each lane
        keeps a median and a result for each parity, and an evaluation keeps
        its own copy of what it reads.
-     - Bench run ``back_to_back``
-     - open
+     - Bench run ``late_seeds``
+     - passed, ``6f22d6d``
    * - R2
      - A one-cycle settings copy splits an event between two settings, for
        example shift 7 and threshold 26 against shift 8 and threshold 52.
@@ -39,7 +39,7 @@ First review
      - Two-step copy that follows the events, with a staging copy of the
        tables, so that the next event is the first to use any new setting.
      - Bench run ``apply_traffic``
-     - open
+     - passed, ``6f22d6d``
    * - R3
      - A toggle handshake breaks under separate resets: the core copies a
        half-shifted chain or a shift is lost.
@@ -47,8 +47,8 @@ First review
      - Four-phase level handshake whose idle state is the reset state on both
        sides, chain data flops without reset, staging copy so that step 2
        never reads the chain, and a minimum reset length of 8 ring cycles.
-     - Bench run ``resets``
-     - open
+     - Bench runs ``reset_core``, ``reset_ring``, ``reset_both``
+     - passed, ``6f22d6d``
    * - R4
      - An apply with no traffic never completes, and a second apply toggles
        the request back.
@@ -56,14 +56,14 @@ First review
      - The copy is made at once with nothing in flight. An apply or shift
        while frozen is ignored and counted in ``status``. The longest frozen
        window is 80 ring cycles.
-     - Bench run ``idle_apply``
-     - open
+     - Bench run ``config``
+     - passed, ``6f22d6d``
    * - R5
      - No 3 x 3 rule gives exactly one seed per plateau.
      - serious
      - The local rule is stated exactly and plateaus may give several seeds.
-     - Bench run ``patterns``
-     - open
+     - Bench run ``contents``
+     - passed, ``6f22d6d``
    * - R6
      - A uniform Metal5 strap pitch misses most SRAM supply bands.
      - serious
@@ -74,8 +74,10 @@ First review
      - The ingest column is too narrow for its logic and the trunk.
      - serious
      - Column widened to 400 um, lanes moved east, output strip 120 um.
+       Placement measured 0.65 mm2 for the column's units, so it is now
+       620 um wide and holds the keep-out.
      - First placed run's density and congestion
-     - open
+     - density seen in run P4, congestion open until global route
    * - R8
      - SRAM input hold at the slow corner (1.05 ns on A_DIN).
      - moderate
@@ -106,21 +108,21 @@ First review
      - A restart that switched sets would write the set being replayed.
      - minor
      - Sets change only after a complete event.
-     - Bench run ``patterns`` (restart during replay)
-     - open
+     - Bench run ``contents`` (restart during replay)
+     - passed, ``6f22d6d``
    * - R13
      - No median for an all-masked event, a 49th row and equal-ET candidates
        were undefined.
      - minor
      - Median zero, extra rows ignored, equal ETs in seed order.
-     - Bench run ``patterns``
-     - open
+     - Bench run ``contents``
+     - passed, ``6f22d6d``
    * - R14
      - Eight lanes do not fit six lane regions.
      - minor
      - Regions follow ``LANES``, and the outline follows the measured area.
      - Trial synthesis record
-     - open
+     - closed, run P1
    * - R15
      - With a registered trunk, replay row 0 reaches the lanes later than
        planned.
@@ -128,13 +130,13 @@ First review
      - The specification fixes every cycle. Replay row 0 is at the lanes in
        T+9 and the dispatch in T+7.
      - Latency checks in every bench run
-     - open
+     - passed, ``6f22d6d``
    * - R16
      - The replay fan-out and dispatch lookup were under-estimated.
      - minor
      - Estimates raised.
      - Trial synthesis record
-     - open
+     - closed, run P1
 
 Second review
 -------------
@@ -156,8 +158,8 @@ Second review
      - serious
      - An apply that has waited 256 core cycles drops the open event and
        copies at once. This bounds the frozen window at 80 ring cycles.
-     - Bench run ``stall``
-     - open
+     - Bench run ``apply_stall``
+     - passed, ``6f22d6d``
    * - S2
      - A gap after row 45 lets the seed list be final before the last row,
        so a dispatch timed from the list would come before step 1 and the
@@ -165,11 +167,11 @@ Second review
      - serious
      - Dispatch and step 2 are timed from the 48th row (T+7 and T+8), never
        from the list.
-     - Bench run ``stall`` (late rows 46 and 47 with an apply pending)
-     - open
+     - Bench run ``apply_stall`` (late rows 46 and 47 with an apply pending)
+     - passed, ``6f22d6d``
    * - S3
      - Eighteen seed columns index sixteen eta bins with no stated mapping.
      - moderate
      - Eta bin ``min(max(c - 4, 0), 15)`` for area and thresholds alike.
-     - Bench run ``patterns`` (columns 3, 4, 19, 20)
-     - open
+     - Bench run ``contents`` (columns 3, 4, 5, 18, 19, 20)
+     - passed, ``6f22d6d``

@@ -281,9 +281,9 @@ candidates leave on the east edge.
    * - Item
      - Plan
    * - Outline
-     - About 2,470 x 1,780 um (1.39:1), core inset 40 um. The core holds the
+     - 2,530 x 1,822 um (1.39:1), core inset 40 um. The core holds the
        cells and the twelve SRAMs at 62% utilization, plus the keep-out.
-       The final figure comes from the measured cell area at RTL freeze.
+       The figure is recomputed from the measured cell area at RTL freeze.
    * - SRAM spine
      - Six pairs stacked along the west side (x 110 to 895 um, y 285 to
        1,495 um), pair ``k`` holding towers ``4k`` to ``4k+3``. In each pair
@@ -292,13 +292,12 @@ candidates leave on the east edge.
        flops, the pair select and the slice register. Pairs stand 15 um
        apart.
    * - Ingest column
-     - x 895 to 1,295: histogram, median, seed finder and the replay trunk.
-       It is 400 um wide because all 240 replay bits and the masked rows
-       cross it.
+     - East of the SRAM column, 620 um wide: histogram, median, seed finder,
+       the settings and the replay trunk. Its units measured 0.65 mm2 before
+       scan, which would have filled a 400 um column to 96%.
    * - Lanes
-     - x 1,295 to 2,310, two columns of ``LANES/2`` lane regions, each fed
-       by one replay branch. The keep-out sits in the west column's middle
-       lane, which is shaped around it.
+     - East of the ingest column up to the output strip, two columns of
+       ``LANES/2`` lane regions, each fed by one replay branch.
    * - Keep-out
      - 150 x 150 um, centred 150 um east and 100 um north of the die
        centre. Nothing of the block is drawn inside on any layer through
@@ -306,7 +305,7 @@ candidates leave on the east edge.
        supply straps. The block's straps stop at its edges and are joined
        around it.
    * - Output
-     - Sorter and output flops in the east strip (x 2,310 to 2,430), the
+     - Sorter and output flops in the east strip, 140 um wide, the
        output flops in its north part, near both the base pins and the
        revised pins on the north edge.
    * - Pins
@@ -325,10 +324,13 @@ Sizes
 The SRAM column is one macro wide (784.48 um) plus a 110 um margin to the
 west edge for the input flops and the pins. Each pair is 64.36 + 60 + 64.36
 = 188.7 um tall, so six pairs with five gaps of 15 um take 1,207 um, which
-is centred in the core's height. The planned cell area is 1.9 mm2 and the
-SRAMs take 12 x 50,489 um2 = 0.606 mm2, so at 62% the core needs
-2.506 / 0.62 = 4.04 mm2, plus 0.0225 mm2 for the keep-out. A core of
-2,390 x 1,700 um gives 4.06 mm2.
+is centred in the core's height. The synthesized cells take 2.022 mm2 and
+the SRAMs 12 x 50,489 um2 = 0.606 mm2, so at 62% the core needs
+2.628 / 0.62 = 4.238 mm2, plus 0.0225 mm2 for the keep-out. A core of
+2,450 x 1,742 um gives 4.268 mm2, and the die is 2,530 x 1,822 um. The
+keep-out is centred 150 um east and 100 um north of the die centre, at
+x 1,340 to 1,490 and y 936 to 1,086 um, which falls in the ingest column.
+Scan, repair and buffers bring the placed utilization to 73%.
 
 Power grid
 ----------
