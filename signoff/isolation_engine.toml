@@ -22,10 +22,10 @@ sdc = ["constraints/shift.sdc"]
 
 # Scan is stitched after placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; test_mode only opens the clock gates and bypasses the reset synchronizers for scan, and is held at 0 in functional mode"
 
 [power]
 mode = "func"
