@@ -297,7 +297,11 @@ for the other side of the handshake to see the change and settle.
        data. A request that the core has not yet taken in step 1 is
        withdrawn and nothing is copied. Once step 1 has been taken the core
        completes step 2 from its staging copy, so the settings stay whole.
-       Events and outputs are not affected.
+       Events and outputs are not affected. A ring reset that falls on a
+       ring edge while shifting can leave one chain bit wrong, so the host
+       shifts the whole chain again after a ring reset. Shifts and applies
+       while the ring is in reset, and at the two edges after it, are not
+       counted in ``status``.
    * - Both
      - As for ``rst_n``, and the ring becomes idle.
    * - First access after ``rst_n``
