@@ -26,6 +26,10 @@ SIM_BUILD = verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) -DFUNCTIONA
 # Four-state simulation: $(SIM4) -f FILES.f --top TOP --seed N
 SIM4 = poppy sim
 
+# Four-state simulation of a netlist with the kit's cell models, whose
+# timing checks and path delays are left out: $(SIM4_GATES) FILES.. --top TOP
+SIM4_GATES = poppy sim -nospecify
+
 # Lint with the team's rules, then with the simulator's
 # Cell and SRAM models are read as trusted files.
 LINT_RTL = gatesyn lint --rules chip --portable --top $(TOP) $(addprefix --ours ,$(MODELS))
