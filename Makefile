@@ -116,3 +116,68 @@ ci: place
 	$(PNR) scripts/check_flow.tcl
 	scripts/check_slack.py $(PNR_DIR)/reports/6_place_timing.rpt
 	$(EQUIV) $(PNR_DIR)/6_place.v scan
+
+# Our own checks
+# The ones that sign-off does not make: scan shift through every chain, no
+# unknown control output after reset, insertion delay and skew of the clk
+# tree at every corner, and DC current density in the supply grid. Each
+# prints a PASS or FAIL line per item. The netlist and databases can be
+# pointed at later stages, such as CHECK_NETLIST=build/pnr/final.v.
+.PHONY: checks check-scan check-xprop check-clock check-em
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_NETLIST ?= $(PNR_DIR)/6_place.v
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+CLOCK_DB ?= $(PNR_DIR)/7_cts.odb
+CLOCK_CORNERS := slow typ fast
+EM_DB ?= $(PNR_DIR)/final.odb
+XPROP_RTL_DIR ?= rtl
+XPROP_RTL := $(XPROP_RTL_DIR)/isolation_pkg.sv \
+  $(filter-out %/isolation_pkg.sv,$(sort $(wildcard $(XPROP_RTL_DIR)/*.sv)))
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE_MODELS := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+  $(filter-out tb/cell_models.sv,$(MODELS))
+
+# A simulation passes only when its bench ends on a summary with no failure.
+# $(call check_run,LOG,COMMAND)
+check_run = $(2) 2>&1 | tee $(CHECK_DIR)/$(1).log && grep -q ' 0 failed$$' $(CHECK_DIR)/$(1).log
+
+# A layout check run, whose log keeps the tool's messages
+# $(call check_layout,LOG,COMMAND)
+check_layout = { $(2) > $(CHECK_DIR)/$(1).log 2>&1 && run=0 || run=$$?; \
+  grep -E '^(PASS|FAIL|note:)' $(CHECK_DIR)/$(1).log || echo "FAIL $(1): no result, see $(CHECK_DIR)/$(1).log"; \
+  [ $$run -eq 0 ] && ! grep -q '^FAIL' $(CHECK_DIR)/$(1).log; }
+
+checks:
+	@status=0; \
+	for check in scan xprop clock em; do \
+	  $(MAKE) --no-print-directory check-$$check || status=1; \
+	done; \
+	exit $$status
+
+check-scan: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	$(call check_run,scan_shift,$(SIM4_GATES) -DFUNCTIONAL $(GATE_MODELS) $< scripts/scan_shift_bench.sv \
+	  --top scan_shift_bench +chains=$(SCAN_CHAINS))
+
+check-xprop: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call check_run,xprop_rtl,$(SIM4) -DFUNCTIONAL $(MODELS) $(XPROP_RTL) scripts/xprop_bench.sv \
+	  --top xprop_bench +label=rtl) || status=1; \
+	$(call check_run,xprop_netlist,$(SIM4_GATES) -DFUNCTIONAL $(GATE_MODELS) $< scripts/xprop_bench.sv \
+	  --top xprop_bench +label=netlist) || status=1; \
+	exit $$status
+
+check-clock:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  $(call check_layout,clock_$$corner,CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner \
+	    $(PNR) scripts/check_clock_tree.tcl) || status=1; \
+	done; \
+	exit $$status
+
+check-em:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_layout,current_density,EM_DB=$(EM_DB) $(PNR) scripts/check_current_density.tcl)

@@ -3,9 +3,13 @@ include = "signoff/isolation_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout judged: final, or an earlier stage with -D layout=6_place
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/isolation_engine.v"
-def = "build/pnr/final.def"
+def = "build/pnr/$layout.def"
 gds = "build/pnr/final.gds"
 
 [[macro]]
@@ -30,3 +34,34 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_req"]
+to = ["u_config.u_req_sync.meta"]
+reason = "apply request, a level of the four-phase handshake, into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_ack"]
+to = ["u_ring.u_ack_sync.meta"]
+reason = "acknowledge, a level of the four-phase handshake, into the ring's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.settings"]
+gated_by = ["u_config.u_req_sync.q"]
+reason = "the chain is frozen while the request is high, and the core copies it only at step 1 with the synchronized request high, at least three core cycles after the request rose"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the reset pins straight to the flops so that the tester controls the reset"
