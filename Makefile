@@ -116,6 +116,7 @@ ci: place
 	$(PNR) scripts/check_flow.tcl
 	scripts/check_slack.py $(PNR_DIR)/reports/6_place_timing.rpt
 	$(EQUIV) $(PNR_DIR)/6_place.v scan
+	$(MAKE) --no-print-directory check-scan check-xprop
 
 # Our own checks
 # The ones that sign-off does not make: scan shift through every chain, no
