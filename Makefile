@@ -107,7 +107,7 @@ clean:
 # sign-off's early checks on the placed design, our own floorplan, flow and
 # slack checks, and equivalence of the placed netlist with the RTL.
 SIGNOFF_RUN := signoff run signoff/$(TOP).toml
-CI_FUNCTION := lock,design,bench,coverage
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 ci: place
 	$(SIGNOFF_RUN) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function

@@ -272,12 +272,17 @@ window.
        clocks
      - 80 ring cycles. The host must wait this long before it shifts
        again, or read ``status`` to see whether shifts were ignored.
+   * - Shortest frozen window, at the nominal clocks
+     - A shift or apply at any of the first six ring edges after the edge
+       that takes an apply is ignored and counted, since the request and
+       the acknowledge each cross two synchronizer stages.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. Each must be held low for at least 8
+synchronizer of its own clock. The outputs of its domain are zero as soon as
+the reset pin falls, before any clock edge. Each must be held low for at least 8
 ``ring_clk`` periods (200 ns) with both clocks running. This is long enough
 for the other side of the handshake to see the change and settle.
 

@@ -57,6 +57,12 @@ copy of the chain, including the status count, and compares ``ring_out``
 with chain bit 0 in every ring cycle once that bit is known. A full shift of
 new settings therefore reads back the old ones bit by bit.
 
+Both resets are asserted asynchronously, so the bench looks at the outputs
+1 ps after it pulls a reset pin low, before any clock edge can have passed.
+After ``rst_n`` falls, ``cand_data``, ``cand_valid`` and ``cand_first`` must
+already be zero, and after ``ring_rst_n`` falls ``ring_out`` must be 0, since
+the status bits are cleared.
+
 An event uses exactly one set of settings. Where the bench cannot know the
 cycle of step 1 from the ports alone, it accepts the output of either the old
 or the new settings for that one event, never a mix. Word 1 must come from the
@@ -99,6 +105,9 @@ that falls in core cycle ``a``.
        The bench counts an access as frozen only in the first two ring
        cycles after an apply, or in the first 50 while the core waits for a
        stalled event.
+   * - Ring access at one of the first six ring edges after the apply edge,
+       with no reset in between
+     - Counted as frozen.
 
 Runs
 ----
@@ -131,16 +140,24 @@ stimulus and the ring clock's drift.
        have the largest cores, three seeds, equal seed ET beyond twelve, equal
        core ET, seeds in columns 3, 4, 5, 18, 19 and 20 with tables that
        alternate per eta bin and cores on the ET edges (edges out of order),
-       restarts after 21 and 47 rows while the previous event replays, extra rows
-       after row 47, ``tower_start`` without ``tower_valid``, and an event
-       with every tower masked.
+       four pairs of events where seeds in row 44 (windows complete in T+56)
+       are followed back to back by seeds in row 3 (windows start in T+57)
+       in the same slots, six events with up to nine seeds in a row,
+       restarts after 21 and 47 rows while the previous event replays, extra
+       rows after row 47 and ``tower_start`` without ``tower_valid``. Then
+       settings whose edges have bit 11 set (three also bit 12 or 13) and a
+       threshold of 255 in even ET bins and 0 in odd ones, with seven events
+       in which eight cores lie within 2048 below an edge, the edge turning
+       over the lanes from one event to the next, and eight rows of seeds whose ETs are powers of two at in-row
+       ranks 0 to 7, some behind one or two seeds of a higher row. Last, an
+       event with every tower masked.
      - R5, R12, R13
    * - ``config``
      - Load and apply with no traffic, read back while loading the next
-       settings, a second apply and a shift while the first is pending
-       (status 2 read back), apply and shift together (status 1), and a
-       first event 12 cycles after the apply edge that must use the new
-       settings.
+       settings, a second apply and a shift while the first is pending,
+       a first event 12 cycles after the apply edge that must use the new
+       settings, four applies each followed by shifts at the next six ring
+       edges (status 26 read back), and apply and shift together (status 1).
      - R4
    * - ``apply_traffic``
      - A back-to-back stream with applies at rows 20, 46, 1 and 33 of an
@@ -158,21 +175,25 @@ stimulus and the ring clock's drift.
        Rows 46 and 47 arrive 20 cycles late while an apply waits. Eight early
        restarts while an apply waits, the last event ending before the wait
        limit. Restarts past the wait limit, with the drop and the frozen
-       window checked again.
+       window checked again. Rows in every cycle across the wait limit, so
+       that a row is in the input register when the event is dropped.
      - R2
    * - ``reset_core``
      - ``rst_n`` at the minimum length, 0 to 44 cycles after an apply edge
        with no traffic, and from 6 cycles before to 40 after the end of the
        event that an apply waits for in a stream. A row with ``tower_start``
        at the second edge after release must be ignored and one at the third
-       accepted. A reset during a full shift, and one while the core waits for
-       a stalled event. The chain and status are read back at the end.
+       accepted. Four resets while word 0 or word 1 is at the outputs, with
+       the stream going on. A reset during a full shift, and one while the
+       core waits for a stalled event. The chain and status are read back at
+       the end.
      - R3
    * - ``reset_ring``
-     - As ``reset_core`` for ``ring_rst_n``. Applies at the second and third
-       ring edges after release (only the second is ignored), shifts through
-       the reset, and a withdrawn request while the core waits for a stalled
-       event, which then ends normally with the old settings.
+     - As ``reset_core`` for ``ring_rst_n``, without the resets at the
+       outputs. Applies at the second and third ring edges after release
+       (only the second is ignored), shifts through the reset, and a
+       withdrawn request while the core waits for a stalled event, which then
+       ends normally with the old settings.
      - R3
    * - ``reset_both``
      - As ``reset_core`` with both resets together.
@@ -182,6 +203,16 @@ stimulus and the ring clock's drift.
        data on idle cycles, while three new settings are shifted in and
        applied at random times.
      - none
+
+The six frozen ring edges follow from the synchronizers alone. The request
+needs two core edges to be seen, and the core can raise the acknowledge at
+its third edge at the earliest, which is still inside the first ring period
+because three core periods (18.75 ns) are shorter than one ring period. The
+ring needs two of its own edges to see the acknowledge, so it drops the
+request at the third ring edge after the apply at the earliest. The fall of
+the request and then of the acknowledge take the same path back, and the ring
+leaves its release phase at the sixth edge at the earliest. An access at that
+edge still finds the ring frozen.
 
 The stripe settings used in the apply and reset sweeps come from a chain
 with every second bit set. One shift gives the other phase, which masks the
@@ -205,51 +236,157 @@ workload is 48 cycles per event, the specification's target.
    * - ``workload``
      - 1
      - 120
-     - 0.50
+     - 0.47
    * - ``late_seeds``
      - 2
      - 40
-     - 0.36
+     - 0.29
    * - ``contents``
      - 3
-     - 19
-     - 0.60
+     - 48
+     - 0.84
    * - ``config``
      - 4
      - 13
-     - 1.15
+     - 0.88
    * - ``apply_traffic``
      - 5
      - 1,168
-     - 2.41
+     - 1.99
    * - ``apply_stall``
      - 6
-     - 10
-     - 1.81
+     - 12
+     - 1.41
    * - ``reset_core``
      - 7
-     - 75
-     - 1.59
+     - 91
+     - 1.42
    * - ``reset_ring``
      - 8
      - 98
-     - 1.40
+     - 1.35
    * - ``reset_both``
      - 9
-     - 76
-     - 1.53
+     - 92
+     - 1.24
    * - ``random``
      - 10
      - 400
-     - 1.36
+     - 0.95
 
-The ten runs take 12.7 s together, and a build of the bench with the RTL takes
-about 80 s. Every run also passed with seeds 2 to 7. Planted faults in a
+The ten runs take 10.8 s together, and a build of the bench with the RTL takes
+about 80 s. Every run also passed with seeds 2 to 7, 11 and 12. Planted faults in a
 behavioural stand-in of the engine were each caught by at least one run:
 tables copied at step 1, no drop at the wait limit, no status count, step 1
 taken inside an open event, a ring reset that keeps the request, a core reset
 that keeps the settings, one-stage reset synchronizers on either clock,
 shifts taken while frozen, and the seed threshold read after row 0.
+
+Mutants
+-------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 more in
+the control logic, and needs 26 and 14 of them caught. The draw depends only
+on the text of each expression, so it stays fixed while the bench changes.
+One mutant of the first draw (a clock gate's ``test_mode`` pin stuck at 0) is
+set aside by the check itself, because ``test_mode`` is held at 0 in
+functional mode, and its replacement is caught by ``workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Required
+     - Caught before
+     - Caught now
+   * - All modules
+     - 26 of 30
+     - 22
+     - 27
+   * - Control logic
+     - 14 of 20
+     - 13
+     - 16
+
+The survivors of the first bench, and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 1
+     - Bit 11 of edge 5 stuck at 0 in the pending seed of lane 5
+     - Caught by ``contents``. A core within 2048 below edge 5 lands one ET
+       bin higher and its isolated bit flips.
+   * - 2
+     - Bit 6 of the sixth entry of a row inverted in the seed finder's
+       empty-entry test
+     - Caught by ``contents``. The seed of ET 64 at in-row rank 5 is
+       recorded in row 0.
+   * - 20, 95
+     - The core ET register of lane 0 loaded in every cycle (slot 1,
+       ``core_ready`` stuck at 1) or at every window row (slot 0,
+       ``picked_core_end``) instead of once after the core rows
+     - Caught by ``contents``. The candidate of a seed in row 44 is written
+       after the next event's seed in row 3 has started its window in the
+       same slot (T+57), and takes that window's partial sum.
+   * - 27
+     - In the seed finder's merge, the order bit of place 4 against entry 6
+       of the next row set whenever entry 3 of a row lands at place 4
+     - Caught by ``contents``. With one seed already in the list, a row of
+       nine seeds leaves a copy of its fourth seed at place 11, and that seed
+       comes out twice.
+   * - 93
+     - The ring leaves its release phase without waiting for the
+       acknowledge to fall
+     - Caught by ``config``. The shift at the sixth ring edge after the
+       apply is taken instead of counted.
+   * - 99
+     - The second stage of the core reset synchronizer without its
+       asynchronous reset
+     - Caught by ``reset_core`` and ``reset_both``. The output word stays on
+       the pins after ``rst_n`` falls, until the next clock edge.
+   * - 4
+     - Bit 35 of the ingest row pointer cleared when the wait limit drops an
+       event
+     - Cannot be seen at the ports (below).
+   * - 106
+     - The row in the input register when the wait limit drops an event is
+       passed on as valid
+     - Cannot be seen at the ports (below).
+   * - 10, 25, 98, 101, 104
+     - One register without its reset: the median parity, a lane's
+       activation delay line, the pending parity of two lanes and one slot's
+       ``scale_ready``
+     - Cannot be seen at the ports (below).
+
+Mutants 4 and 106 act only on an event that the wait limit drops, and
+``apply_stall`` does send rows through that moment. After the drop no row
+without ``tower_start`` is accepted, whatever the row pointer holds, and the
+next start row reloads it. The pointer also selects the mask and index of
+rows that are not accepted, but every unit reads those only with
+``row_valid``. The row that mutant 106 passes on cannot be row 47, because
+the abort is held low while the 48th row is in the input register, so it
+never completes an event. It is written into the SRAM set being filled,
+counted into the histogram bank of the open event and merged into the seed
+list. The next event's row 0 clears all three: that event rewrites every row
+of the set, its row 0 loads the bank instead of adding to it, and it empties
+the list before the list is dispatched.
+
+The five registers without a reset are read only together with a reset
+flag or after a reset pipeline stage. The median parity is read only with
+``median_valid``, which is reset and rises only in a cycle that also loads
+the parity. A pending parity
+is read only while the lane holds a pending seed, and the dispatch that sets
+that flag also loads the parity. The activation delay line and
+``scale_ready`` are pipeline stages whose inputs are held at zero during a
+reset, and the registers they drive are reset asynchronously. The
+specification's minimum reset of 200 ns with both clocks running gives 32
+core edges, which flush the five-stage delay line. A test would need a reset
+shorter than the specification allows or a stopped clock.
 
 Not covered
 -----------

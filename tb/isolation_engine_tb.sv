@@ -401,6 +401,16 @@ module isolation_engine_tb;
     frozen_accesses++;
   endfunction
 
+  // Fewest ring edges after the apply edge at which the ring is still
+  // frozen. The request and then its fall each cross two synchronizer stages
+  // on clk and come back as the acknowledge through two on ring_clk. The
+  // core answers no earlier than its third edge after a change, which is
+  // inside one ring period while three core periods are shorter than one
+  // ring period, so each round trip takes at least three ring edges.
+  function automatic int release_edges();
+    return 3.0 * clk_period < ring_period ? 6 : 2;
+  endfunction
+
   function automatic void take_apply(int m);
     int version;
     if (~chain_known[CHAIN_BITS-1:8] != '0)
@@ -579,6 +589,16 @@ module isolation_engine_tb;
       @(negedge clk);
   endtask
 
+  // The resets act asynchronously, so the outputs must be clear a picosecond
+  // after the reset pin falls, before any clock edge.
+  function automatic void check_cleared(bit core, bit ring);
+    if (core && (cand_valid !== 1'b0 || cand_first !== 1'b0 || cand_data !== '0))
+      fail($sformatf("cycle %0d: output valid %b first %b data %h just after rst_n fell", cycle, cand_valid,
+                     cand_first, cand_data));
+    if (ring && ring_out !== 1'b0)
+      fail($sformatf("ring cycle %0d: ring_out %b just after ring_rst_n fell", ring_cycle, ring_out));
+  endfunction
+
   // Resets assert between clock edges and release at a falling edge of their own clock
   task automatic core_reset(bit with_ring);
     @(negedge clk);
@@ -589,6 +609,8 @@ module isolation_engine_tb;
       ring_rst_n = 1'b0;
       ring_reset_asserted(1'b1);
     end
+    #0.001;
+    check_cleared(1'b1, with_ring);
 
     // the core is released last, so that callers can drive its first rows
     #(8.0 * ring_period);
@@ -607,6 +629,8 @@ module isolation_engine_tb;
     #(gen.range(200, 12000) / 1000.0);
     ring_rst_n = 1'b0;
     ring_reset_asserted(1'b0);
+    #0.001;
+    check_cleared(1'b0, 1'b1);
     #(8.0 * ring_period);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -682,6 +706,18 @@ module isolation_engine_tb;
       for (int i = 0; i < 12; i++)
         row[32 * i +: 32] = word();
       return row;
+    endfunction
+
+    // Fisher-Yates with the bench's own generator
+    function void shuffle(ref int items [$]);
+      for (int i = items.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = range(0, i);
+        swap = items[i];
+        items[i] = items[j];
+        items[j] = swap;
+      end
     endfunction
 
     function tower_event blank();
@@ -935,6 +971,123 @@ module isolation_engine_tb;
         random_cluster(ev, 3, 38, 3, 20, 60, 900);
       return ev;
     endfunction
+
+    // Nine seeds across row r in columns 4 to 20, each core raised by the
+    // tower below it, and the seed in column 20 raised further by column 21.
+    // Three bare seeds elsewhere take ranks 9 to 11, or 0 to 2 with high set,
+    // and always have the smallest cores.
+    function tower_event row_of_seeds(int r, bit high);
+      tower_event ev;
+      int ets [$];
+      ev = blank();
+      for (int i = 0; i < 9; i++)
+        ets.push_back(high ? 300 + 16 * i + range(0, 15) : 300 + 40 * i + range(0, 39));
+      shuffle(ets);
+      for (int i = 0; i < 9; i++) begin
+        ev.put(r, 4 + 2 * i, ets[i]);
+        ev.put(r + 1, 4 + 2 * i, ets[i]);
+      end
+      ev.put(r, 21, ets[8]);
+      ev.put(r + 1, 21, ets[8]);
+      for (int i = 0; i < 3; i++)
+        ev.put(15 + 7 * i, 7 + 4 * i, high ? range(460, 560) : range(50, 99));
+      return ev;
+    endfunction
+
+    // Seeds on even rows and columns, most pair slots filled, over a low
+    // pileup. With rising set the seed ET grows with the row, so that every
+    // row's seeds enter the top of the list.
+    function tower_event dense(bit rising);
+      tower_event ev;
+      ev = pileup(1);
+      for (int r = 4; r <= 44; r += 2)
+        for (int c = 4; c <= 20; c += 2)
+          if (range(0, 4) != 0)
+            ev.put(r, c, rising ? range(60 + 18 * r, 230 + 18 * r) : range(100, 1023));
+      return ev;
+    endfunction
+
+    // Edges with bit 11 set, three of them also with bit 12 or 13. The
+    // threshold is 255 in even ET bins and 0 in odd ones, so a core that
+    // lands one bin off flips its isolated bit.
+    function isolation_settings high_edge_settings();
+      isolation_settings s;
+      int high [EDGES] = '{2048, 6144, 2048, 10240, 6144, 2048, 2048};
+      s = new();
+      s.seed_threshold = 10'd0;
+      s.shift = 4'd0;
+      foreach (s.edges[k])
+        s.edges[k] = 14'(high[k] + range(0, 700));
+      foreach (s.threshold[h, b])
+        s.threshold[h][b] = b % 2 == 0 ? 8'd255 : 8'd0;
+      return s;
+    endfunction
+
+    // Twelve seeds on a grid 4 apart, rank i at ET 1000 - 7i. Eight of them
+    // get a core just below the edge (i + turn) mod 7, within 2048 of it,
+    // and the other four a bare core, which keeps them out of the output.
+    function tower_event edge_cores(isolation_settings s, int turn);
+      tower_event ev;
+      int spots [$];
+      ev = blank();
+      for (int i = 0; i < 50; i++)
+        spots.push_back(i);
+      shuffle(spots);
+      for (int i = 0; i < 12; i++) begin
+        int r;
+        int c;
+        int center;
+        int core;
+        int low;
+        int high;
+        r = 5 + 4 * (spots[i] / 5);
+        c = 4 + 4 * (spots[i] % 5);
+        center = 1000 - 7 * i;
+        ev.put(r, c, center);
+        if ((i - 4 * turn + 48) % 12 < 4)
+          continue;
+        low = int'(s.edges[(i + turn) % EDGES]) - 2048;
+        high = int'(s.edges[(i + turn) % EDGES]) - 1;
+        if (low < 1100)
+          low = 1100;
+        if (high > 9 * center - 8)
+          high = 9 * center - 8;
+        core = low <= high ? range(low, high) : range(1100, 9 * center - 8);
+        core -= center;
+        for (int dr = -1; dr <= 1; dr++)
+          for (int dc = -1; dc <= 1; dc++)
+            if (dr != 0 || dc != 0) begin
+              int part;
+              part = core < center - 1 ? core : center - 1;
+              ev.put(r + dr, c + dc, part);
+              core -= part;
+            end
+      end
+      return ev;
+    endfunction
+
+    // Up to nine seeds across row r, bare, where the seed of in-row rank j
+    // has ET 2^b and the others are spread above and below it. The lead
+    // seeds in row 3 are already in the list when row r is merged.
+    function tower_event power_row(int r, int j, int b, int lead);
+      tower_event ev;
+      int ets [$];
+      int cols [$];
+      ev = blank();
+      for (int i = 0; i < lead; i++)
+        ev.put(3, 4 + 8 * i, 1023 - i);
+      for (int i = 0; i < j; i++)
+        ets.push_back((1 << b) + 1 + i * ((1023 - (1 << b)) / j));
+      ets.push_back(1 << b);
+      for (int i = 1; j + i < 9 && i < (1 << b); i++)
+        ets.push_back((1 << b) - i);
+      for (int i = 0; i < 9; i++)
+        cols.push_back(4 + 2 * i);
+      shuffle(cols);
+      foreach (ets[i])
+        ev.put(r, cols[i], ets[i]);
+      return ev;
+    endfunction
   endclass
 
   stimulus gen;
@@ -1077,7 +1230,9 @@ module isolation_engine_tb;
     isolation_settings masked;
     tower_event ev;
     tower_event other;
+    isolation_settings edge_settings;
     int edges [EDGES] = '{150, 30, 700, 60, 400, 90, 250};
+    int power_bits [8] = '{9, 8, 7, 5, 4, 6, 3, 2};
     settings = new();
     settings.seed_threshold = 10'd10;
     settings.shift = 4'd6;
@@ -1121,6 +1276,16 @@ module isolation_engine_tb;
     for (int turn = 0; turn < 3; turn++)
       send_event(gen.eta_bins(turn));
 
+    // windows ending in T+56 followed by windows starting in T+57 in the same slots
+    for (int turn = 0; turn < 4; turn++) begin
+      send_event(gen.row_of_seeds(44, turn % 2 == 1));
+      send_event(gen.row_of_seeds(3, turn % 2 == 1));
+    end
+
+    // up to nine seeds a row
+    for (int turn = 0; turn < 6; turn++)
+      send_event(gen.dense(turn % 2 == 0));
+
     // restart during replay of the previous event, at row 20 and at row 47
     ev = gen.realistic();
     send_event(ev);
@@ -1144,6 +1309,16 @@ module isolation_engine_tb;
     for (int r = 11; r < ROWS; r++)
       drive_row(1'b1, 1'b0, ev.rows[r]);
     send_event(gen.realistic());
+
+    // cores near edges with high bits, and seed ETs of one bit at each in-row rank
+    wait_outputs();
+    edge_settings = gen.high_edge_settings();
+    load(edge_settings);
+    wait_settled();
+    for (int turn = 0; turn < EDGES; turn++)
+      send_event(gen.edge_cores(edge_settings, turn));
+    foreach (power_bits[j])
+      send_event(gen.power_row(5 + 5 * j, j, power_bits[j], j < 6 ? j % 3 : 0));
 
     // every tower masked
     wait_outputs();
@@ -1219,6 +1394,7 @@ module isolation_engine_tb;
     isolation_settings second;
     tower_event ev;
     int frozen_at;
+    int applies_before;
     first = gen.pair_settings(1'b0);
     second = gen.pair_settings(1'b1);
     start_up();
@@ -1333,6 +1509,32 @@ module isolation_engine_tb;
     join
     if (dropped_events != 2)
       fail($sformatf("bench: %0d events dropped by the wait limit, expected 2", dropped_events));
+
+    // rows arrive in every cycle across the wait limit, so one is in the
+    // input register when the event is dropped, and it is ignored with the rest
+    wait_outputs();
+    ev = gen.pair_probe();
+    applies_before = applies;
+    fork
+      begin
+        send_rows(ev, 0, 20);
+        while (applies == applies_before || cycle < pending_from + WAIT_LIMIT - 12)
+          idle(1);
+        for (int r = 21; r < ROWS; r++)
+          drive_row(1'b1, 1'b0, ev.rows[r]);
+        send_event(gen.pair_probe());
+        send_event(gen.pair_probe());
+      end
+      begin
+        while (stream_row != 20)
+          @(negedge clk);
+        repeat (12)
+          @(negedge clk);
+        apply();
+      end
+    join
+    if (dropped_events != 3)
+      fail($sformatf("bench: %0d events dropped by the wait limit, expected 3", dropped_events));
   endtask
 
   // Configure and read back with no traffic, second apply while pending
@@ -1361,7 +1563,19 @@ module isolation_engine_tb;
     repeat (4)
       send_event(gen.realistic());
 
-    // status reads 2, then apply and shift together
+    // shifts at each ring edge right after an apply, all counted
+    repeat (4) begin
+      ring_wait_idle();
+      frozen_margin = release_edges();
+      ring_drive(1'b0, 1'b1, 1'b0);
+      repeat (frozen_margin)
+        ring_drive(1'b1, 1'b0, 1'(gen.word()));
+      ring_drive(1'b0, 1'b0, 1'b0);
+      frozen_margin = 2;
+      wait_settled();
+    end
+
+    // status reads 2 and 24 more, then apply and shift together
     ring_wait_idle();
     shift_bits(settings[2].to_chain(), CHAIN_BITS);
     ring_wait_idle();
@@ -1452,6 +1666,22 @@ module isolation_engine_tb;
       wait_outputs();
       probe_and_wait();
     end
+
+    // core reset while word 0 or word 1 is at the outputs, with the stream going on
+    if (kind != 1)
+      for (int i = 0; i < 4; i++) begin
+        streaming = 1'b1;
+        fork
+          stream();
+        join_none
+        while (!(outputs.size() > 0 && cycle + 1 == outputs[0].last_row + LATENCY + i % 2))
+          @(negedge clk);
+        reset_of(kind);
+        repeat (100)
+          @(negedge clk);
+        streaming = 1'b0;
+        wait_outputs();
+      end
 
     // first accesses after the reset, one cycle early and on time
     if (kind != 1) begin
