@@ -11,9 +11,9 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place equiv sim lint clean ci FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route final equiv sim lint clean ci FORCE
 
-all: place
+all: final
 
 # Sources and models
 RTL := rtl/isolation_pkg.sv $(filter-out rtl/isolation_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -73,11 +73,19 @@ $(eval $(call layout_stage,power_grid,$(PNR_DIR)/2_scan.odb,$(PNR_DIR)/3_pdn.odb
 $(eval $(call layout_stage,global_place,$(PNR_DIR)/3_pdn.odb,$(PNR_DIR)/4_gplace.odb))
 $(eval $(call layout_stage,scan_stitch,$(PNR_DIR)/4_gplace.odb,$(PNR_DIR)/5_stitch.odb))
 $(eval $(call layout_stage,detail_place,$(PNR_DIR)/5_stitch.odb,$(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place.def $(PNR_DIR)/6_place.v))
+$(eval $(call layout_stage,clock_tree,$(PNR_DIR)/6_place.odb,$(PNR_DIR)/7_cts.odb))
+$(eval $(call layout_stage,global_route,$(PNR_DIR)/7_cts.odb,$(PNR_DIR)/8_grt.odb))
+$(eval $(call layout_stage,detail_route,$(PNR_DIR)/8_grt.odb,$(PNR_DIR)/9_route.odb))
+$(eval $(call layout_stage,finish,$(PNR_DIR)/9_route.odb flow/merge_gds.py flow/draw_layout.tcl,$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_power.v $(PNR_DIR)/final.spef $(PNR_DIR)/final.gds $(PNR_DIR)/final.png))
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/6_place.odb
+cts: $(PNR_DIR)/7_cts.odb
+grt: $(PNR_DIR)/8_grt.odb
+route: $(PNR_DIR)/9_route.odb
+final: $(PNR_DIR)/final.gds
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(SYNTH_DIR)/$(TOP).v
@@ -103,20 +111,32 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(SIM_DIR) $(LINT_DIR) $(HASH_DIR) $(LOG_DIR)
 
 # Continuous integration
-# Sign-off's function checks on the RTL and bench, the flow at full size,
-# sign-off's early checks on the placed design, our own floorplan, flow and
-# slack checks, and equivalence of the placed netlist with the RTL.
+# Sign-off's function checks on the RTL and bench, the flow at full size
+# through detailed routing, sign-off's early checks on the placed design, our
+# own floorplan, flow, slack and router checks, equivalence of the routed
+# netlist with the RTL, and the scan and four-state simulations.
 SIGNOFF_RUN := signoff run signoff/$(TOP).toml
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
-ci: place
+ci: final
 	$(SIGNOFF_RUN) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
 	$(SIGNOFF_RUN) --early $(PNR_DIR)/6_place.def --out $(BUILD)/signoff/ci_early
 	$(PNR) scripts/check_floorplan.tcl
-	$(PNR) scripts/check_flow.tcl
-	scripts/check_slack.py $(PNR_DIR)/reports/6_place_timing.rpt
-	$(EQUIV) $(PNR_DIR)/6_place.v scan
-	$(MAKE) --no-print-directory check-scan check-xprop
+	CHECK_DB=$(PNR_DIR)/final.odb $(PNR) scripts/check_flow.tcl
+	scripts/check_slack.py $(PNR_DIR)/reports/6_place_timing.rpt $(PNR_DIR)/reports/final_timing.rpt
+	scripts/check_route.py $(PNR_DIR)/reports/9_route_drc.rpt
+	$(EQUIV) $(PNR_DIR)/final.v scan
+	$(MAKE) --no-print-directory check-scan check-xprop CHECK_NETLIST=$(PNR_DIR)/final.v
+
+# Sign-off
+# The whole sign-off run on the final layout, then our own checks on it.
+# Both always run, and the target fails if either fails.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(PNR_DIR)/final.v CLOCK_DB=$(PNR_DIR)/final.odb || status=1; \
+	exit $$status
 
 # Our own checks
 # The ones that sign-off does not make: scan shift through every chain, no

@@ -360,3 +360,17 @@ one branch, with the SRAM clock pin up to 0.3 ns ahead of the capture flops,
 because the read access of 5.2 ns at the slow corner leaves little of the
 6.25 ns cycle. ``ring_clk`` has a tree of its own with no tight target, and
 ``scan_en`` gets a buffer tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9f4260b``, the last change to ``rtl/``. The
+first full pass from synthesis to GDS met timing at both corners without an
+RTL change, so that pass called for none. A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded in the runs.
+
+At freeze the synthesized netlist has 118,431 cells and 2.022 mm2 of cells
+beside the SRAMs' 0.606 mm2. With the keep-out's 0.0225 mm2, 62% starting
+utilization gives a core of 4.26 mm2, the 2,450 x 1,742 um core of the
+floorplan, and a die of 2,530 x 1,822 um (4.61 mm2), which is the outline
+for the specification's limits.

@@ -197,14 +197,11 @@ set clock_trunk_layers Metal4-Metal5
 set clock_trunk_rule_layers Metal4:Metal5
 set setup_margin 0.0
 set hold_margin 0.1
-
-# The capture flops of each SRAM sit behind their own clock gate, which gets
-# up to sram_lead of extra delay, one buffer at a time, until the read path
-# meets read_slack_target.
+set sram_clock_advance 1.05
+set sram_feed_pattern {^sg13g2_buf_(8|16)$}
+set sram_feed_distance 1500.0
+set sram_feed_cell sg13g2_buf_16
 set capture_gate_pattern {^u_buffer\.g_pair\[[0-9]+\]\.u_capture_gate_[ab]\.u_cell$}
-set sram_lead 0.3
-set read_slack_target 0.15
-set lead_buffer_cell sg13g2_buf_1
 
 # Global route
 # Crowding Metal2 slows detailed routing most, so it keeps the least of its
@@ -216,3 +213,97 @@ set routing_adjustments {
   Metal4-Metal5 0.15
 }
 set antenna_diode_cell sg13g2_antennanp
+
+# Detailed route
+# The router starts only from global routes whose setup slack is no worse
+# than route_slack_floor.
+set route_slack_floor -0.2
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Finish
+set rcx_rules $platform_dir/rcx_patterns.rules
+set gds_files [list \
+  $platform_dir/gds/sg13g2_stdcell.gds \
+  $sram_dir/gds/$sram_cell.gds]
+
+# The SRAM's layout holds a few empty cells of its bit-cell kit by design.
+set gds_allow_empty {^RM_IHPSG13_1P_BITKIT_16x2_}
+
+# Reports
+# Clock latency of the registers, and of those on port paths, which must
+# stay near the mean because port budgets count from it. Macros and clock
+# gates are left out, as sign-off leaves them out of the mean. The late
+# figure is that of the slow corner, the early one that of the fast.
+proc port_registers {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$input != [$iterm isInputSignal]} {
+          continue
+        }
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+          set next [expr {$input ? "X" : "A"}]
+          if {[regexp {^sg13g2_inv} $master] && $input} {
+            set next Y
+          }
+          lappend nets [[$inst findITerm $next] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq [expr {$input ? "D" : "Q"}]} {
+          lappend found [plain_name $inst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc latency_line {label pins} {
+  set late {}
+  set early {}
+  foreach pin $pins {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  set line [format "%-24s %6d" $label [llength $pins]]
+  foreach values [list $late $early] {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    append line [format "  %6.3f %6.3f %6.3f" [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  }
+  return $line
+}
+
+proc report_register_latency {block file} {
+  global sram_cell
+  set channel [open $file w]
+  puts $channel [format "%-24s %6s  %20s  %20s" registers count "late min mean max" "early min mean max"]
+  set ports [port_registers $block]
+  foreach clock {clk ring_clk} {
+    set pins {}
+    set port_pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set cell [get_property $pin instance]
+      if {[get_property $cell ref_name] eq $sram_cell} {
+        continue
+      }
+      lappend pins $pin
+      if {[get_full_name $cell] in $ports} {
+        lappend port_pins $pin
+      }
+    }
+    puts $channel [latency_line "$clock all" $pins]
+    if {[llength $port_pins] > 0} {
+      puts $channel [latency_line "$clock on ports" $port_pins]
+    }
+  }
+  close $channel
+}

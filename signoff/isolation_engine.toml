@@ -3,14 +3,16 @@ include = "signoff/isolation_engine.limits.toml"
 design = "design.json"
 patience = 3
 
-# The layout judged: final, or an earlier stage with -D layout=6_place
+# The layout judged: final, or an earlier stage with -D layout=6_place, in
+# the build's layout folder or a kept copy of it (-D layouts=FOLDER)
 [vars]
+layouts = "build/pnr"
 layout = "final"
 
 [files]
 synth = "build/synth/isolation_engine.v"
-def = "build/pnr/$layout.def"
-gds = "build/pnr/final.gds"
+def = "$layouts/$layout.def"
+gds = "$layouts/$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
