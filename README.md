@@ -16,8 +16,11 @@ ingest column with the keep-out, the six lanes and the output strip.
 
 ## Targets and results
 
-The design is **not signed off**: it has been placed, and the clock tree,
-routing and the whole sign-off run are still to come.
+The design is **not signed off**. The first whole sign-off run (R1, commit
+`6aea07b` flow) passed 27 checks, DRC, LVS, IR drop and equivalence among
+them, and failed slack by up to 0.11 ns, port buffers on 8 ports and the
+record; each miss stands in `signoff/pending`. The ECO revision is not
+started.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -26,10 +29,10 @@ routing and the whole sign-off run are still to come.
 | Starting utilization | 62% | 62.0% | P4, `2d66ab9` |
 | Cells | about 105,000 | 118,431 | P4, `2d66ab9` |
 | Ring clock | 40 MHz, asynchronous | not yet timed on a routed layout | |
-| Hold at fast and slow corners | 50 ps uncertainty | not yet measured | |
-| Clock tree insertion and skew | 3.0 ns, 0.6 ns | not yet built | |
+| Hold at fast and slow corners | 50 ps uncertainty | -0.065 ns at fast, 42 input flops | R1 |
+| Clock tree insertion and skew | 3.0 ns, 0.6 ns | 1.99 ns, 0.49 ns (slow) | R1 |
 | Port delays | 2.5 ns in, 2.8 ns out, ring 10 ns | constraints pass sign-off's early checks | P4, `2d66ab9` |
-| Static IR drop | 2% per rail | not yet measured | |
+| Static IR drop | 2% per rail | 0.13% (134 mW) | R1 |
 | Median valid | 10 cycles after the last tower | 9 cycles, by the specification's timeline | bench, every run |
 
 ## Layout of the repository
