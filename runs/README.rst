@@ -61,3 +61,4 @@ Records
 
 * :doc:`p1_trial_synthesis`
 * :doc:`p2_first_placement`
+* :doc:`r1_first_signoff`
