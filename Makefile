@@ -56,7 +56,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # Layout stages
 # Each stage reads the database of the one before and writes its own. All of
 # them share flow/settings.tcl.
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/rc.tcl tools/layout_hooks.tcl
 
 # $(call layout_stage,SCRIPT,INPUTS,OUTPUTS)
 define layout_stage
@@ -76,7 +76,8 @@ $(eval $(call layout_stage,detail_place,$(PNR_DIR)/5_stitch.odb,$(PNR_DIR)/6_pla
 $(eval $(call layout_stage,clock_tree,$(PNR_DIR)/6_place.odb,$(PNR_DIR)/7_cts.odb))
 $(eval $(call layout_stage,global_route,$(PNR_DIR)/7_cts.odb,$(PNR_DIR)/8_grt.odb))
 $(eval $(call layout_stage,detail_route,$(PNR_DIR)/8_grt.odb,$(PNR_DIR)/9_route.odb))
-$(eval $(call layout_stage,finish,$(PNR_DIR)/9_route.odb flow/merge_gds.py flow/draw_layout.tcl,$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_power.v $(PNR_DIR)/final.spef $(PNR_DIR)/final.gds $(PNR_DIR)/final.png))
+$(eval $(call layout_stage,route_repair,$(PNR_DIR)/9_route.odb,$(PNR_DIR)/10_repair.odb))
+$(eval $(call layout_stage,finish,$(PNR_DIR)/10_repair.odb flow/merge_gds.py flow/draw_layout.tcl,$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_power.v $(PNR_DIR)/final.spef $(PNR_DIR)/final.gds $(PNR_DIR)/final.png))
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -85,6 +86,7 @@ place: $(PNR_DIR)/6_place.odb
 cts: $(PNR_DIR)/7_cts.odb
 grt: $(PNR_DIR)/8_grt.odb
 route: $(PNR_DIR)/9_route.odb
+repair: $(PNR_DIR)/10_repair.odb
 final: $(PNR_DIR)/final.gds
 
 # Equivalence of the synthesized netlist with the RTL
@@ -124,7 +126,7 @@ ci: final
 	$(PNR) scripts/check_floorplan.tcl
 	CHECK_DB=$(PNR_DIR)/final.odb $(PNR) scripts/check_flow.tcl
 	scripts/check_slack.py $(PNR_DIR)/reports/6_place_timing.rpt $(PNR_DIR)/reports/final_timing.rpt
-	scripts/check_route.py $(PNR_DIR)/reports/9_route_drc.rpt
+	scripts/check_route.py $(PNR_DIR)/reports/10_repair_drc.rpt
 	$(EQUIV) $(PNR_DIR)/final.v scan
 	$(MAKE) --no-print-directory check-scan check-xprop CHECK_NETLIST=$(PNR_DIR)/final.v
 

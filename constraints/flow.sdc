@@ -89,7 +89,12 @@ set_multicycle_path -hold -start 5 -from $test_controls
 # so they follow neither clock. The bound of one core period also covers the
 # test-mode bypass, which takes rst_n straight to every core flop.
 set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# In shift the tester drives the resets as clocked inputs, held from the
+# clock edge (the shift mode's budgets). Their hold and removal budgets stand
+# here too, so that hold repair covers the short paths into the reset
+# synchronizers, which the functional mode leaves untimed.
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
 
 # Request, ring to core
 # ring_req reaches clk at the first flop of u_req_sync, so the path is bounded

@@ -17,7 +17,11 @@ set_dont_use $dont_use_cells
 unset_propagated_clock [all_clocks]
 
 # Repair
+# Every port gets a buffer of its own beside its pin, which keeps the
+# block's port timing apart from its logic (in run R1 eight ports had none).
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
 repair_tie_fanout
 repair_design -max_wire_length $max_wire_length
 

@@ -12,7 +12,7 @@ foreach lib $slow_lib_files {
 foreach lib $fast_lib_files {
   read_liberty -corner fast $lib
 }
-read_db $pnr_dir/9_route.odb
+read_db $pnr_dir/10_repair.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -39,10 +39,15 @@ write_verilog -remove_cells $fill_cells $pnr_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $pnr_dir/final_power.v
 
 # Timing on extracted parasitics
+# One extraction at nominal, read at each corner with the capacitance scaled
+# as sign-off's extraction corners scale it (max RC at slow, min at fast).
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $pnr_dir/final.spef
 foreach corner $corners {
-  read_spef -corner $corner $pnr_dir/final.spef
+  set spef $pnr_dir/final_$corner.spef
+  scale_spef_capacitance $pnr_dir/final.spef $spef $spef_capacitance_scale($corner)
+  read_spef -corner $corner $spef
+  file delete $spef
 }
 
 set report $report_dir/final_timing.rpt

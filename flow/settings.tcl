@@ -34,7 +34,18 @@ set lef_files [list \
 set slow_lib_files [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
-set rc_script $platform_dir/setRC.tcl
+set rc_script [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
+# Resistance of one cut, as the technology LEF gives it (ohms)
+set via_resistance {
+  Cont 22.0
+  Via1 20.0
+  Via2 20.0
+  Via3 20.0
+  Via4 20.0
+  TopVia1 4.0
+  TopVia2 2.2
+}
 set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -166,6 +177,8 @@ set sram_supply_bands {
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.72
+# Synthesis's buffer trees over this many sinks are rebuilt after placement
+set fanout_tree_sinks 64
 set place_seed 1
 set max_wire_length 1500
 set place_setup_margin 0.05
@@ -222,6 +235,30 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Finish
 set rcx_rules $platform_dir/rcx_patterns.rules
+# Sign-off extracts at nominal and scales capacitance by these factors at
+# its slow and fast corners (the C_UNIT of the SPEF files that it writes).
+array set spef_capacitance_scale {slow 1.12 fast 0.88}
+
+# A copy of a SPEF file whose capacitance unit is scaled
+proc scale_spef_capacitance {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  set found 0
+  # The unit stands in the header; the rest is copied as it is
+  while {!$found && [gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  if {!$found} {
+    error "$source has no *C_UNIT line"
+  }
+}
 set gds_files [list \
   $platform_dir/gds/sg13g2_stdcell.gds \
   $sram_dir/gds/$sram_cell.gds]
