@@ -112,6 +112,27 @@ lint:
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(SIM_DIR) $(LINT_DIR) $(HASH_DIR) $(LOG_DIR)
 
+# Hand-off views of the final layout
+# GDS, netlists, the functional and shift constraints, and for each corner
+# the timing model and parasitics, each written in a session of its own,
+# then the LEF abstract and the pin order.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+.PHONY: handoff
+handoff: final
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(PNR_DIR)/final_power.v $(HANDOFF_DIR)/$(TOP)_power.v
+	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	for corner in $(HANDOFF_CORNERS) ""; do \
+	  HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_$${corner:-lef}.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/handoff_$${corner:-lef}.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)
+
 # Continuous integration
 # Sign-off's function checks on the RTL and bench, the flow at full size
 # through detailed routing, sign-off's early checks on the placed design, our
