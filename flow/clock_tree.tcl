@@ -90,10 +90,13 @@ foreach leaf $sram_leaves {
   set leaf_buffer [[net_driver $leaf] getInst]
   set input [$leaf_buffer findITerm A]
   set target [expr {[get_property [get_pins [plain_name $leaf_buffer]/A] arrival_max_rise] - $sram_clock_advance}]
+  # A feed net takes a new load, so one that is at the fanout limit is passed
+  # over (five pairs chose one net in run R2, which then drove nine loads).
   set best ""
   foreach feed $feeds {
     lassign $feed inst net arrival
     if {[distance $inst $leaf_buffer] <= $sram_feed_distance
+        && [llength [$net getITerms]] <= $cts_cluster_size
         && ($best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target))} {
       set best $feed
     }

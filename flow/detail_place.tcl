@@ -22,6 +22,20 @@ unset_propagated_clock [all_clocks]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# Repair must not split the net between a port and its buffer, or the port
+# meets logic again (ring_rst_n in run R2), so those nets are kept as they are.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[regexp {^sg13g2_buf_} [$master getName]]} {
+    set_dont_touch [get_nets [plain_name $net]]
+  }
+}
 repair_tie_fanout
 repair_design -max_wire_length $max_wire_length
 
