@@ -356,10 +356,16 @@ leaves. The target is an insertion delay of at most 3.0 ns and a skew of at
 most 0.6 ns at every corner. Port delays count from the mean clock arrival
 at the port registers, so the tower input flops and the output flops must
 sit within 300 ps of that mean. Each SRAM and its capture flops hang under
-one branch, with the SRAM clock pin up to 0.3 ns ahead of the capture flops,
-because the read access of 5.2 ns at the slow corner leaves little of the
-6.25 ns cycle. ``ring_clk`` has a tree of its own with no tight target, and
-``scan_en`` gets a buffer tree.
+one branch, with the SRAM clock pin ahead of the capture flops, because the
+read access of 5.2 ns at the slow corner leaves little of the 6.25 ns cycle.
+The lead is about 1 ns (0.86 to 1.12 ns in run R1) rather than the 0.3 ns
+first planned. The SRAM asks 0.82 ns of input hold at the slow corner, far
+above a flop's clock-to-output, so a balanced tree would need a delay cell
+on each of its 74 inputs in crowded channels. The tree stage therefore feeds
+each SRAM pair's leaf buffer from an earlier net of the tree, which meets the
+SRAM's hold and gives the read path the same time. The write path has
+several nanoseconds to spare. ``ring_clk`` has a tree of its own with no
+tight target, and ``scan_en`` gets a buffer tree.
 
 RTL freeze
 ----------
