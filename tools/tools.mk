@@ -1,7 +1,7 @@
 # Tool command lines, included by the Makefile
 
 SYNTH_THREADS ?= 4
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
 
@@ -10,6 +10,8 @@ SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # Place and route, one stage script a call: $(PNR) flow/STAGE.tcl
+# The router repeats a run exactly only at the same thread count, so the
+# signed-off layouts are made with the default of 8, and so is CI's.
 # Stage scripts take their thread count from THREADS.
 PNR = THREADS=$(PNR_THREADS) laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
