@@ -10,8 +10,9 @@ SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # Place and route, one stage script a call: $(PNR) flow/STAGE.tcl
-# The router repeats a run exactly only at the same thread count, so the
-# signed-off layouts are made with the default of 8, and so is CI's.
+# The signed-off layouts were made with 8 threads, the default. A clean
+# checkout at 4 threads gave the same DEF for run R3, but the router does
+# not promise that, so CI and make signoff keep to the same count.
 # Stage scripts take their thread count from THREADS.
 PNR = THREADS=$(PNR_THREADS) laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
