@@ -2,6 +2,8 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$pnr_dir/6_place.odb"}]
+# The ECO revision has the candidate pins on the north edge, east half
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
 foreach lef $lef_files {
   read_lef $lef
 }
@@ -86,9 +88,20 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A route that passes round the keep-out has a box over it, so each of
+  # its shapes is tested
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps {*}[rect_um [$wire getBBox]] $keepout_box]} {
-    lappend faults "wire of [$net getName] reaches into it"
+  if {$wire eq "NULL" || ![overlaps {*}[rect_um [$wire getBBox]] $keepout_box]} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[overlaps [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]] $keepout_box]} {
+      lappend faults "wire of [$net getName] at [um [$shape xMin]] [um [$shape yMin]]"
+      break
+    }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -191,7 +204,7 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(tower_)} $name]} {
     set expected west
   } elseif {[regexp {^cand_} $name]} {
-    set expected east
+    set expected [expr {$revision eq "eco" ? "north" : "east"}]
   } else {
     set expected south
   }
@@ -235,13 +248,21 @@ set cand_pins [concat [lmap item [lsort -index 0 $cand_controls] {lindex $item 1
 set previous -1e9
 foreach bterm $cand_pins {
   lassign [pin_side $bterm] side layer x y
-  if {$y < $die_center_y} {
-    lappend faults "[$bterm getName] in the south half"
+  if {$revision eq "eco"} {
+    set along $x
+    if {$x < $die_center_x} {
+      lappend faults "[$bterm getName] in the west half"
+    }
+  } else {
+    set along $y
+    if {$y < $die_center_y} {
+      lappend faults "[$bterm getName] in the south half"
+    }
   }
-  if {$y <= $previous} {
+  if {$along <= $previous} {
     lappend faults "[$bterm getName] out of order"
   }
-  set previous $y
+  set previous $along
 }
 result pins $faults "$signal_pins signal pins on their edges and layers, towers by channel, candidates in order"
 
@@ -401,7 +422,7 @@ proc clock_root {net} {
   return ""
 }
 
-# Scan data pins and ports behind a net, through repair buffers
+# Scan data pins and ports behind a net, through repair buffers and hold delay cells
 proc scan_sinks {net} {
   set sinks {}
   set ports {}
@@ -419,7 +440,7 @@ proc scan_sinks {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend sinks $inst
-      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
