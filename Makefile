@@ -11,9 +11,9 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts grt route final equiv sim lint clean ci FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route repair final eco equiv sim lint clean ci FORCE
 
-all: final
+all: final eco
 
 # Sources and models
 RTL := rtl/isolation_pkg.sv $(filter-out rtl/isolation_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -79,6 +79,9 @@ $(eval $(call layout_stage,detail_route,$(PNR_DIR)/8_grt.odb,$(PNR_DIR)/9_route.
 $(eval $(call layout_stage,route_repair,$(PNR_DIR)/9_route.odb,$(PNR_DIR)/10_repair.odb))
 $(eval $(call layout_stage,finish,$(PNR_DIR)/10_repair.odb flow/merge_gds.py flow/draw_layout.tcl,$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_power.v $(PNR_DIR)/final.spef $(PNR_DIR)/final.gds $(PNR_DIR)/final.png))
 
+# ECO revision on the routed base layout
+$(eval $(call layout_stage,eco,$(PNR_DIR)/final.odb constraints/func.sdc flow/merge_gds.py flow/draw_layout.tcl,$(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.v $(PNR_DIR)/eco_power.v $(PNR_DIR)/eco.spef $(PNR_DIR)/eco.gds $(PNR_DIR)/eco.png))
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
@@ -88,6 +91,7 @@ grt: $(PNR_DIR)/8_grt.odb
 route: $(PNR_DIR)/9_route.odb
 repair: $(PNR_DIR)/10_repair.odb
 final: $(PNR_DIR)/final.gds
+eco: $(PNR_DIR)/eco.gds
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(SYNTH_DIR)/$(TOP).v
@@ -112,26 +116,32 @@ lint:
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(SIM_DIR) $(LINT_DIR) $(HASH_DIR) $(LOG_DIR)
 
-# Hand-off views of the final layout
+# Hand-off views of both revisions
 # GDS, netlists, the functional and shift constraints, and for each corner
 # the timing model and parasitics, each written in a session of its own,
-# then the LEF abstract and the pin order.
+# then the LEF abstract and the pin order. The functional SDC takes the
+# revision as the Tcl variable revision (base unless set).
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 
 .PHONY: handoff
-handoff: final
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(PNR_DIR)/final_power.v $(HANDOFF_DIR)/$(TOP)_power.v
-	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
-	for corner in $(HANDOFF_CORNERS) ""; do \
-	  HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_$${corner:-lef}.log 2>&1 || \
-	    { tail -20 $(LOG_DIR)/handoff_$${corner:-lef}.log; exit 1; }; \
+handoff: final eco
+	@mkdir -p $(LOG_DIR)
+	for revision in base eco; do \
+	  layout=$$([ $$revision = base ] && echo final || echo eco); \
+	  out=$(HANDOFF_DIR)/$$revision; mkdir -p $$out; \
+	  cp $(PNR_DIR)/$$layout.gds $$out/$(TOP).gds; \
+	  cp $(PNR_DIR)/$$layout.v $$out/$(TOP).v; \
+	  cp $(PNR_DIR)/$${layout}_power.v $$out/$(TOP)_power.v; \
+	  cp constraints/func.sdc $$out/$(TOP)_func.sdc; \
+	  cp constraints/shift.sdc $$out/$(TOP)_shift.sdc; \
+	  for corner in $(HANDOFF_CORNERS) ""; do \
+	    log=$(LOG_DIR)/handoff_$${revision}_$${corner:-lef}.log; \
+	    HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $$log 2>&1 || \
+	      { tail -20 $$log; exit 1; }; \
+	  done; \
 	done
-	ls -l $(HANDOFF_DIR)
+	ls -lR $(HANDOFF_DIR)
 
 # Continuous integration
 # Sign-off's function checks on the RTL and bench, the flow at full size
@@ -141,24 +151,36 @@ handoff: final
 SIGNOFF_RUN := signoff run signoff/$(TOP).toml
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
-ci: final
+ci: final eco
 	$(SIGNOFF_RUN) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
 	$(SIGNOFF_RUN) --early $(PNR_DIR)/6_place.def --out $(BUILD)/signoff/ci_early
 	$(PNR) scripts/check_floorplan.tcl
+	CHECK_DB=$(PNR_DIR)/final.odb $(PNR) scripts/check_floorplan.tcl
+	CHECK_DB=$(PNR_DIR)/eco.odb CHECK_REVISION=eco $(PNR) scripts/check_floorplan.tcl
 	CHECK_DB=$(PNR_DIR)/final.odb $(PNR) scripts/check_flow.tcl
-	scripts/check_slack.py $(PNR_DIR)/reports/6_place_timing.rpt $(PNR_DIR)/reports/final_timing.rpt
+	scripts/check_slack.py $(PNR_DIR)/reports/6_place_timing.rpt $(PNR_DIR)/reports/final_timing.rpt \
+	  $(PNR_DIR)/reports/eco_timing.rpt
 	scripts/check_route.py $(PNR_DIR)/reports/10_repair_drc.rpt
+	scripts/check_route.py $(PNR_DIR)/reports/eco_route_drc.rpt
 	$(EQUIV) $(PNR_DIR)/final.v scan
+	$(EQUIV) $(PNR_DIR)/eco.v scan
 	$(MAKE) --no-print-directory check-scan check-xprop CHECK_NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(PNR_DIR)/eco.v
 
 # Sign-off
-# The whole sign-off run on the final layout, then our own checks on it.
-# Both always run, and the target fails if either fails.
+# The whole sign-off run on each revision's layout, then our own checks on
+# it. All of them run, and the target fails if any fails.
+SIGNOFF_ECO_RUN := signoff run signoff/$(TOP)_eco.toml
+
 .PHONY: signoff
-signoff: final
+signoff: final eco
 	@status=0; \
 	$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(PNR_DIR)/final.v CLOCK_DB=$(PNR_DIR)/final.odb || status=1; \
+	$(SIGNOFF_ECO_RUN) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(PNR_DIR)/eco.v CLOCK_DB=$(PNR_DIR)/eco.odb \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco/parasitics EM_DB=$(PNR_DIR)/eco.odb \
+	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco/ir CHECK_DIR=$(BUILD)/checks/eco || status=1; \
 	exit $$status
 
 # Our own checks
@@ -218,10 +240,12 @@ check-clock:
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  $(call check_layout,clock_$$corner,CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner \
+	    $(if $(CLOCK_SPEF_DIR),CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)) \
 	    $(PNR) scripts/check_clock_tree.tcl) || status=1; \
 	done; \
 	exit $$status
 
 check-em:
 	@mkdir -p $(CHECK_DIR)
-	@$(call check_layout,current_density,EM_DB=$(EM_DB) $(PNR) scripts/check_current_density.tcl)
+	@$(call check_layout,current_density,EM_DB=$(EM_DB) $(if $(EM_DIR),EM_DIR=$(EM_DIR)) \
+	  $(PNR) scripts/check_current_density.tcl)

@@ -28,12 +28,22 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Tower and candidate budgets by revision
+# The ECO revision, with the output bus moved north, gives both 3.4 ns
+# outside the block. The revision is a variable of the session (base unless
+# set).
+if {![info exists ::revision]} {
+  set ::revision base
+}
+set tower_input_max [dict get {base 2.5 eco 3.4} $::revision]
+set candidate_output_max [dict get {base 2.8 eco 3.4} $::revision]
+
 # Tower input
-set_input_delay {*}$core -max 2.5 [get_ports tower_*]
+set_input_delay {*}$core -max $tower_input_max [get_ports tower_*]
 set_input_delay {*}$core -min 0.0 [get_ports tower_*]
 
 # Candidate output
-set_output_delay {*}$core -max 2.8 [get_ports cand_*]
+set_output_delay {*}$core -max $candidate_output_max [get_ports cand_*]
 set_output_delay {*}$core -min 0.0 [get_ports cand_*]
 
 # Ring interface

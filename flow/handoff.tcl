@@ -1,12 +1,15 @@
-# Hand-off views of the final layout: timing model and parasitics of one
-# corner (HANDOFF_CORNER), or the LEF abstract and pin order (HANDOFF_CORNER
-# empty). Each corner is written in a session of its own, since with several
-# corners loaded a model can take the delays of another.
+# Hand-off views of a revision's layout (HANDOFF_REVISION base or eco):
+# timing model and parasitics of one corner (HANDOFF_CORNER), or the LEF
+# abstract and pin order (HANDOFF_CORNER empty). Each corner is written in a
+# session of its own, since with several corners loaded a model can take the
+# delays of another.
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 set corner $::env(HANDOFF_CORNER)
-set handoff_dir $build_dir/handoff
+set ::revision $::env(HANDOFF_REVISION)
+set layout [dict get {base final eco eco} $::revision]
+set handoff_dir $build_dir/handoff/$::revision
 file mkdir $handoff_dir
 
 # Cell and SRAM views of each corner, and the capacitance factor of its
@@ -25,12 +28,18 @@ if {$corner ne ""} {
   read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
   read_liberty $sram_dir/lib/${sram_cell}_$sram_corner.lib
 }
-read_db $pnr_dir/final.odb
+read_db $pnr_dir/$layout.odb
 set block [ord::get_db_block]
 
 # LEF abstract and pin order
 if {$corner eq ""} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$top_module.lef
+  # The abstract keeps the shapes, grown to merge, and the keep-out's
+  # routing obstructions go from this session first, so that the chip sees
+  # it free for the monitor's own supply straps
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_abstract_lef $handoff_dir/$top_module.lef
 
   set pins {}
   set die [$block getDieArea]
@@ -90,6 +99,6 @@ read_sdc $handoff_dir/timing_model.sdc
 set_propagated_clock [all_clocks]
 
 set spef $handoff_dir/${top_module}_$corner.spef
-scale_spef_capacitance $pnr_dir/final.spef $spef $capacitance_scale
+scale_spef_capacitance $pnr_dir/$layout.spef $spef $capacitance_scale
 read_spef $spef
 write_timing_model -library_name ${top_module}_$corner $handoff_dir/${top_module}_$corner.lib

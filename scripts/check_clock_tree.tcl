@@ -38,10 +38,17 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# Sign-off's extraction is read only for the final layout, and only when it
-# is newer than the database, since it was extracted from that layout.
-set spef $build_dir/signoff/$top_module/parasitics/$cell_corner.spef
-if {[file tail $database] eq "final.odb" && [file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
+# Sign-off's extraction is read only for the layout that it judged (the
+# final one, or the one of CLOCK_SPEF_DIR), and only when it is newer than
+# the database, since it was extracted from that layout.
+if {[info exists ::env(CLOCK_SPEF_DIR)]} {
+  set spef $::env(CLOCK_SPEF_DIR)/$cell_corner.spef
+  set judged [file tail $database]
+} else {
+  set spef $build_dir/signoff/$top_module/parasitics/$cell_corner.spef
+  set judged final.odb
+}
+if {[file tail $database] eq $judged && [file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
   read_spef $spef
   set parasitics "extracted, $spef"
 } else {
