@@ -55,6 +55,48 @@ follows the table.
      - n/a
      - n/a
      - 2.50
+   * - R1
+     - ``6aea07b``
+     - GDS, whole sign-off
+     - -0.025
+     - -0.03
+     - -0.112 (removal, shift)
+     - 0
+     - 0
+     - 2.62
+   * - R2
+     - ``92721c1``
+     - GDS, sign-off slack and electrical
+     - +0.365
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 2.60
+   * - R3
+     - ``12f7dac``
+     - GDS, whole sign-off
+     - +0.114
+     - 0.00
+     - +0.070
+     - 0
+     - 0
+     - 2.59
+   * - E1
+     - E1_COMMIT
+     - ECO revision, GDS, whole sign-off
+     - E1_WNS
+     - 0.00
+     - E1_HOLD
+     - 0
+     - 0
+     - E1_AREA
+
+From R1 on, the figures are sign-off's: timing over both modes and three
+corners, the overflow of global routing over the tracks, and the router's
+DRC count. The picture ``final.png`` is the base layout of R3, and
+``eco.png`` that of E1, each the flow's ``build/pnr`` picture scaled to
+800 pixels (``convert -resize 800x -colors 64``).
 
 Records
 -------
@@ -62,3 +104,5 @@ Records
 * :doc:`p1_trial_synthesis`
 * :doc:`p2_first_placement`
 * :doc:`r1_first_signoff`
+* :doc:`r2_r3_closure`
+* :doc:`e1_eco_revision`

@@ -9,30 +9,40 @@ hard block, `isolation_engine`, in IHP SG13G2 with twelve 64 x 64 SRAMs and
 about 118,000 cells, and it has a second revision by ECO that moves the
 candidate pins to the north edge.
 
-![Placed layout](runs/placement.png)
+![Routed layout](runs/final.png)
 
-The picture is run P4 (commit `2d66ab9`): the SRAM pairs on the west, the
-ingest column with the keep-out, the six lanes and the output strip.
+The picture is the routed base layout of run R3 (commit `12f7dac`): the SRAM
+pairs on the west, the ingest column with the keep-out, the six lanes and the
+output strip on the east edge.
 
 ## Targets and results
 
-The design is **not signed off**. The first whole sign-off run (R1, commit
-`6aea07b` flow) passed 27 checks, DRC, LVS, IR drop and equivalence among
-them, and failed slack by up to 0.11 ns, port buffers on 8 ports and the
-record; each miss stands in `signoff/pending`. The ECO revision is not
-started.
+The base revision is **signed off**: the whole sign-off run R3 on the
+layout of commit `12f7dac` (run at `9ad3ed2`) gave SIGNOFF PASS, with 29
+checks passed, DRC and LVS among them, and its figures are recorded in
+`runs/signoff.csv`. Our own checks (scan shift through all 18 chains,
+four-state outputs after reset, clock insertion and skew at three corners,
+DC current density) pass on it too.
+
+The ECO revision (run E1, commit `77299c0`) passed sign-off's frozen, slack
+and electrical checks. Its whole sign-off run was still in its DRC step
+when this revision landed, so the ECO revision is **not yet signed off**.
+The KLayout DRC deck with its extra rules took 2.8 hours on the base
+layout.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at the slow corner | 6.25 ns, 190 ps uncertainty, 5% OCV | WNS 0.000 ns at placement, ideal clocks | P4, `2d66ab9` |
-| Throughput | one event per 48 cycles | 48 cycles per event | bench `workload`, `6f22d6d` |
-| Starting utilization | 62% | 62.0% | P4, `2d66ab9` |
-| Cells | about 105,000 | 118,431 | P4, `2d66ab9` |
-| Ring clock | 40 MHz, asynchronous | not yet timed on a routed layout | |
-| Hold at fast and slow corners | 50 ps uncertainty | -0.065 ns at fast, 42 input flops | R1 |
-| Clock tree insertion and skew | 3.0 ns, 0.6 ns | 1.99 ns, 0.49 ns (slow) | R1 |
-| Port delays | 2.5 ns in, 2.8 ns out, ring 10 ns | constraints pass sign-off's early checks | P4, `2d66ab9` |
-| Static IR drop | 2% per rail | 0.13% (134 mW) | R1 |
+| Core clock, setup at slow (1.08 V, 125 C) | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.114 ns (func), +4.00 ns (shift) | R3, `12f7dac` |
+| Hold at every corner | 50 ps uncertainty | +0.070 ns at fast (1.32 V, -40 C) | R3, `12f7dac` |
+| Ring clock | 40 MHz, asynchronous | setup +11.0 ns in the flow's timing, crossings by sign-off's check | R3, `12f7dac` |
+| Clock tree insertion and skew (clk) | at most 3.0 ns, 0.6 ns | 2.09 ns, 0.23 ns at slow; 0.97 ns, 0.16 ns at fast | R3, `12f7dac` |
+| Port delays, base | 2.5 ns in, 2.8 ns out, ring 10 ns | met in both modes at all corners | R3, `12f7dac` |
+| Port delays, ECO | 3.4 ns in, 3.4 ns out | met, candidate outputs with 0.97 ns to spare | E1, `77299c0` |
+| ECO changes | at most 3% of instances, clock tree frozen | 267 cells added (0.2%), none moved or resized, clock tree unchanged | E1, `77299c0` |
+| Starting utilization | 62% | 62.0% (75.0% placed) | R3, `12f7dac` |
+| Cells | about 105,000 | 118,400 synthesized (LANES = 6) | R3, `12f7dac` |
+| Static IR drop | 2% per rail | 0.10% (1.24 mV) at 134.7 mW on the bench workload | R3, `12f7dac` |
+| Throughput | one event per 48 cycles | 48 cycles per event | bench `workload` |
 | Median valid | 10 cycles after the last tower | 9 cycles, by the specification's timeline | bench, every run |
 
 ## Layout of the repository
@@ -42,10 +52,10 @@ started.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
-| `flow/` | One Tcl script per layout stage, with `settings.tcl` |
-| `scripts/` | Our own checks: floorplan, flow, slack, scan and others |
-| `signoff/` | Sign-off configuration, the locked limits and the open items |
-| `doc/` | Specification, interface, design review, verification |
+| `flow/` | One Tcl script per layout stage, with `settings.tcl`, the ECO and the hand-off views |
+| `scripts/` | Our own checks: floorplan, flow, slack, scan, clock tree, current density |
+| `signoff/` | Sign-off configurations of both revisions, the locked limits and the open items |
+| `doc/` | Specification, interface, integration notes, design review, verification |
 | `runs/` | Table of runs and a record of each that decided something |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -60,9 +70,10 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make` | Synthesis and every layout stage, each redone when the content of its inputs changes |
+| `make` | Synthesis, every layout stage of the base revision and the ECO, each redone when the content of its inputs changes |
 | `make sim` | The testbench's runs in Verilator |
 | `make ci` | The test command: what CI runs on every landing |
-| `signoff run signoff/isolation_engine.toml` | The whole sign-off run |
+| `make signoff` | The whole sign-off run of each revision, then our own checks on it |
+| `make handoff` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions |
 
 Open items stand in `signoff/pending`, each with its figure and reason.
