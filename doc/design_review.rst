@@ -83,20 +83,24 @@ First review
      - moderate
      - Clock lead and delay cells in the channels.
      - Hold at both corners on the routed layout
-     - open
+     - closed: sign-off's hold check of run R3 met every endpoint,
+       the SRAM inputs among them, at all three corners (worst +0.070 ns
+       at fast), with the SRAM clock about 1 ns ahead
    * - R9
      - SRAM read path with an unshared clock tree loses 0.24 ns to OCV.
      - moderate
      - Each SRAM and its capture flops under one branch.
      - Slow-corner setup of the twelve read paths
-     - open
+     - closed: sign-off's setup check of run R3 met every endpoint at the
+       slow corner (worst +0.114 ns, on the sorter, not a read path)
    * - R10
      - Clock insertion near its 3.0 ns limit.
      - moderate
      - Trunk on Metal4 and Metal5 with a non-default rule, gates near their
        leaves.
      - Insertion and skew script on the first tree
-     - open
+     - closed: the script gives 2.09 ns insertion and 0.23 ns skew at slow
+       on run R3 (limits 3.0 and 0.6 ns)
    * - R11
      - The block's TopMetal1 straps crossed the keep-out.
      - minor
