@@ -22,7 +22,10 @@ layout of commit `12f7dac` (run at `9ad3ed2`) gave SIGNOFF PASS, with 29
 checks passed, DRC and LVS among them, and its figures are recorded in
 `runs/signoff.csv`. Our own checks (scan shift through all 18 chains,
 four-state outputs after reset, clock insertion and skew at three corners,
-DC current density) pass on it too.
+DC current density) pass on it too. The functional SDC and the sign-off
+configuration were then rearranged for the ECO revision, and the checks
+that read them (slack, sdc, exceptions, constrained, crossings) passed
+again on the same layout.
 
 The ECO revision (run E1, commit `77299c0`) passed sign-off's frozen, slack
 and electrical checks. Its whole sign-off run was still in its DRC step
