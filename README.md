@@ -27,6 +27,11 @@ configuration were then rearranged for the ECO revision, and the checks
 that read them (slack, sdc, exceptions, constrained, crossings) passed
 again on the same layout.
 
+The RTL is frozen at commit `9f4260b`, the last change to `rtl/`, as the
+specification's section RTL freeze records with the outline that 62%
+starting utilization gives (a die of 2,530 x 1,822 um). A later RTL change
+needs a reason from a report, a review or a failing test.
+
 The ECO revision (run E1, commit `77299c0`) passed sign-off's frozen, slack
 and electrical checks. Its whole sign-off run was still in its DRC step
 when this revision landed, so the ECO revision is **not yet signed off**.
