@@ -83,14 +83,14 @@ follows the table.
      - 0
      - 2.59
    * - E1
-     - E1_COMMIT
+     - ``77299c0``
      - ECO revision, GDS, whole sign-off
-     - E1_WNS
+     - +0.113
      - 0.00
-     - E1_HOLD
+     - +0.070
      - 0
      - 0
-     - E1_AREA
+     - 2.59
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's

@@ -43,3 +43,43 @@ against a required time of 4.62 ns. Sign-off's frozen check found no change
 to the ports, logic, clock tree, placement, other pins or outline. The
 first configuration also named the fill cells as exceptions, which matched
 no change, so that entry went.
+
+Whole sign-off
+--------------
+
+The whole sign-off run of the ECO configuration, at commit ``b441eaf`` on
+the layout that ``make`` rebuilt from committed files, gave SIGNOFF PASS
+with 30 checks passed (``e1_signoff.txt``), DRC and LVS among them, and
+wrote the figures of ``isolation_engine_eco`` into ``signoff.csv``. The
+rebuilt base DEF and synthesized netlist have the same SHA-256 as in R3's
+report, so E1 starts from R3's layout. The run took 3.1 hours, 2.6 of them
+in the DRC deck's first extra rule set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Base (R3)
+     - ECO (E1)
+   * - Setup, worst over modes and corners (ns)
+     - +0.114
+     - +0.113
+   * - Hold, worst over modes and corners (ns)
+     - +0.070
+     - +0.070
+   * - Cell area (mm2)
+     - 2.588
+     - 2.591
+   * - Wire length (m)
+     - 9.91
+     - 9.98
+   * - Power on the bench workload (mW)
+     - 134.75
+     - 134.78
+
+Our own checks on the ECO layout (``make checks`` with the netlist,
+database, parasitics and supply currents of this run) pass: scan shift
+through all 18 chains, no unknown control output after reset in the RTL and
+the routed netlist, clock insertion and skew of 2.09 and 0.23 ns at slow,
+1.38 and 0.18 ns at typ and 0.97 and 0.16 ns at fast, and DC current density
+at most 22% of the technology's limit (Metal1).

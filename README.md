@@ -32,11 +32,12 @@ specification's section RTL freeze records with the outline that 62%
 starting utilization gives (a die of 2,530 x 1,822 um). A later RTL change
 needs a reason from a report, a review or a failing test.
 
-The ECO revision (run E1, commit `77299c0`) passed sign-off's frozen, slack
-and electrical checks. Its whole sign-off run was still in its DRC step
-when this revision landed, so the ECO revision is **not yet signed off**.
-The KLayout DRC deck with its extra rules took 2.8 hours on the base
-layout.
+The ECO revision is **signed off** too: its whole sign-off run E1 (ECO
+stage of commit `77299c0` on R3's layout, run at `b441eaf`) gave SIGNOFF
+PASS with 30 checks passed, DRC, LVS and the frozen check among them, and
+its figures are the `isolation_engine_eco` rows of `runs/signoff.csv`. Our
+own checks pass on it as well. The KLayout DRC deck with its extra rules
+takes about 2.6 to 2.8 hours on either layout.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,7 +46,7 @@ layout.
 | Ring clock | 40 MHz, asynchronous | setup +11.0 ns in the flow's timing, crossings by sign-off's check | R3, `12f7dac` |
 | Clock tree insertion and skew (clk) | at most 3.0 ns, 0.6 ns | 2.09 ns, 0.23 ns at slow; 0.97 ns, 0.16 ns at fast | R3, `12f7dac` |
 | Port delays, base | 2.5 ns in, 2.8 ns out, ring 10 ns | met in both modes at all corners | R3, `12f7dac` |
-| Port delays, ECO | 3.4 ns in, 3.4 ns out | met, candidate outputs with 0.97 ns to spare | E1, `77299c0` |
+| Port delays, ECO | 3.4 ns in, 3.4 ns out | met in both modes at all corners (setup +0.113 ns, hold +0.070 ns over the block); candidate outputs with 0.97 ns to spare in the flow | E1, `77299c0` |
 | ECO changes | at most 3% of instances, clock tree frozen | 267 cells added (0.2%), none moved or resized, clock tree unchanged | E1, `77299c0` |
 | Starting utilization | 62% | 62.0% (75.0% placed) | R3, `12f7dac` |
 | Cells | about 105,000 | 118,400 synthesized (LANES = 6) | R3, `12f7dac` |
@@ -80,7 +81,7 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 | --- | --- |
 | `make` | Synthesis, every layout stage of the base revision and the ECO, each redone when the content of its inputs changes |
 | `make sim` | The testbench's runs in Verilator |
-| `make ci` | The test command: what CI runs on every landing |
+| `make ci` | The test command: what CI runs on every landing (28 minutes from a clean clone of `b441eaf` on 15 cores) |
 | `make signoff` | The whole sign-off run of each revision, then our own checks on it |
 | `make handoff` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions |
 
