@@ -69,7 +69,9 @@ First review
      - serious
      - Each SRAM gets its own Metal5 straps over its bands, found by query.
      - Floorplan check, sign-off grid and lvs
-     - open
+     - closed: the floorplan check finds 84 Metal5 straps over the supply
+       pins of all 12 SRAMs on the placed, routed and ECO layouts, and
+       sign-off's grid, lvs and ir checks passed in runs R3 and E1
    * - R7
      - The ingest column is too narrow for its logic and the trunk.
      - serious
@@ -77,7 +79,8 @@ First review
        Placement measured 0.65 mm2 for the column's units, so it is now
        620 um wide and holds the keep-out.
      - First placed run's density and congestion
-     - density seen in run P4, congestion open until global route
+     - closed: run R3 routed with no global-route overflow and no
+       router violation, and met timing
    * - R8
      - SRAM input hold at the slow corner (1.05 ns on A_DIN).
      - moderate
@@ -107,7 +110,9 @@ First review
      - Nothing of the block inside the keep-out through TopMetal1, and the
        LEF leaves it free.
      - Floorplan check
-     - open
+     - closed: the floorplan check finds nothing of the block inside the
+       keep-out and no shape on TopMetal2 on the placed, routed and ECO
+       layouts
    * - R12
      - A restart that switched sets would write the set being replayed.
      - minor
