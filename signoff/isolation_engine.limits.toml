@@ -73,3 +73,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 48
+
+# Outline at RTL freeze: 62% starting utilization of 2.022 mm2 of cells,
+# the twelve SRAMs' 0.606 mm2 and the keep-out, in a core inset 40 um
+# (die 2,530 x 1,822 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4610000
