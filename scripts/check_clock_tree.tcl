@@ -106,8 +106,9 @@ if {[llength $unclocked] > 0} {
 result $ok $text
 
 # Skew over the registers
-# The SRAM clock pins are left out, since they run up to 0.3 ns ahead of
-# their capture flops on purpose.
+# The SRAM clock pins are left out, since they run about 1 ns ahead of their
+# capture flops on purpose, which meets the SRAMs' input hold without a
+# hold buffer on every address and data pin. Their lead is reported below.
 set by_arrival [lsort -real -index 1 $flops]
 lassign [lindex $by_arrival 0] earliest_pin earliest
 lassign [lindex $by_arrival end] latest_pin latest
@@ -115,9 +116,53 @@ set skew [expr {$latest - $earliest}]
 result [expr {$skew <= $max_skew}] [format "%s skew: %.3f ns, from %.3f ns at %s to %.3f ns at %s (limit %.3f ns)" \
   $corner $skew $earliest $earliest_pin $latest $latest_pin $max_skew]
 
+# SRAM clock lead
+# Mean clock arrival of the registers that capture an SRAM's read data,
+# less the arrival at its clock pin
 if {[llength $srams] > 0} {
   set by_arrival [lsort -real -index 1 $srams]
   puts [format "note: SRAM clock pins from %.3f to %.3f ns" [lindex $by_arrival 0 1] [lindex $by_arrival end 1]]
+  set block [ord::get_db_block]
+  set leads {}
+  foreach sram $srams {
+    lassign $sram clock_pin sram_arrival
+    set sram_name [file dirname $clock_pin]
+    set nets {}
+    foreach iterm [[$block findInst $sram_name] getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    set sum 0.0
+    set count 0
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[$inst findITerm CLK] ne "NULL"} {
+          set pin [sta::find_pin "[plain_name $inst]/CLK"]
+          set sum [expr {$sum + [$pin arrival rise max] * 1e9}]
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      result 0 "$corner SRAM lead: no capture register behind $sram_name"
+      continue
+    }
+    lappend leads [list $sram_name [expr {$sum / $count - $sram_arrival}]]
+  }
+  if {[llength $leads] > 0} {
+    set by_lead [lsort -real -index 1 $leads]
+    puts [format "note: %s SRAM clock lead over the capture registers from %.3f ns (%s) to %.3f ns (%s)" \
+      $corner [lindex $by_lead 0 1] [lindex $by_lead 0 0] [lindex $by_lead end 1] [lindex $by_lead end 0]]
+  }
 }
 
 if {$failed > 0} {
