@@ -70,9 +70,9 @@ endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan.odb))
 $(eval $(call layout_stage,power_grid,$(PNR_DIR)/2_scan.odb,$(PNR_DIR)/3_pdn.odb))
-$(eval $(call layout_stage,global_place,$(PNR_DIR)/3_pdn.odb,$(PNR_DIR)/4_gplace.odb))
+$(eval $(call layout_stage,global_place,$(PNR_DIR)/3_pdn.odb flow/fanout_trees.tcl,$(PNR_DIR)/4_gplace.odb))
 $(eval $(call layout_stage,scan_stitch,$(PNR_DIR)/4_gplace.odb,$(PNR_DIR)/5_stitch.odb))
-$(eval $(call layout_stage,detail_place,$(PNR_DIR)/5_stitch.odb,$(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place.def $(PNR_DIR)/6_place.v))
+$(eval $(call layout_stage,detail_place,$(PNR_DIR)/5_stitch.odb flow/fanout_trees.tcl,$(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place.def $(PNR_DIR)/6_place.v))
 $(eval $(call layout_stage,clock_tree,$(PNR_DIR)/6_place.odb,$(PNR_DIR)/7_cts.odb))
 $(eval $(call layout_stage,global_route,$(PNR_DIR)/7_cts.odb,$(PNR_DIR)/8_grt.odb))
 $(eval $(call layout_stage,detail_route,$(PNR_DIR)/8_grt.odb,$(PNR_DIR)/9_route.odb))
@@ -189,7 +189,7 @@ signoff: final eco
 # tree at every corner, and DC current density in the supply grid. Each
 # prints a PASS or FAIL line per item. The netlist and databases can be
 # pointed at later stages, such as CHECK_NETLIST=build/pnr/final.v.
-.PHONY: checks check-scan check-xprop check-clock check-em
+.PHONY: checks check-scan check-xprop check-clock check-em check-handoff
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_NETLIST ?= $(PNR_DIR)/6_place.v
@@ -249,3 +249,42 @@ check-em:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_layout,current_density,EM_DB=$(EM_DB) $(if $(EM_DIR),EM_DIR=$(EM_DIR)) \
 	  $(PNR) scripts/check_current_density.tcl)
+
+# Hand-off views of both revisions against the layouts and the block's own
+# timing. The LEF and pin order are checked in one session, and each
+# corner's model in a session of its own, since with several corners loaded
+# the fast model is timed with slow delays.
+HANDOFF_REVISIONS ?= base eco
+
+check-handoff:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  $(call check_layout,handoff_$$revision,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$$revision \
+	    $(PNR) scripts/check_handoff.tcl) || status=1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call check_layout,handoff_$${revision}_$$corner,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$$revision \
+	      HANDOFF_CORNER=$$corner $(PNR) scripts/check_handoff.tcl) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Fanout trees
+# Every net of over 64 sinks with its buffers, depth and sink arrivals, at
+# slow and fast in both modes, and under the flow's constraints, which leave
+# scan_en free where both modes hold it constant.
+.PHONY: report-trees
+TREE_DB ?= $(PNR_DIR)/final.odb
+TREE_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+TREE_DIR ?= $(BUILD)/checks/trees
+
+report-trees:
+	@mkdir -p $(TREE_DIR)
+	for corner in slow fast; do \
+	  for mode in func shift flow; do \
+	    TREE_DB=$(TREE_DB) TREE_SPEF_DIR=$(TREE_SPEF_DIR) TREE_CORNER=$$corner TREE_MODE=$$mode \
+	      $(PNR) scripts/report_fanout_trees.tcl > $(TREE_DIR)/$${corner}_$$mode.log 2>&1 || \
+	      { tail -5 $(TREE_DIR)/$${corner}_$$mode.log; exit 1; }; \
+	    grep -E '^(note|trees)' $(TREE_DIR)/$${corner}_$$mode.log; \
+	  done; \
+	done

@@ -16,7 +16,13 @@ set_dont_use $dont_use_cells
 # Clocks stay ideal until the tree is built
 unset_propagated_clock [all_clocks]
 
-# Repair
+# Buffers that the placer's timing mode kept
+# Timing-driven global placement keeps the buffers of its own trial repair,
+# the core reset's among them, so they go before the trees are built.
+source [file join [file dirname [info script]] fanout_trees.tcl]
+remove_fanout_trees $fanout_tree_sinks
+
+# Port buffers
 # Every port gets a buffer of its own beside its pin, which keeps the
 # block's port timing apart from its logic (in run R1 eight ports had none).
 estimate_parasitics -placement
@@ -36,6 +42,32 @@ foreach bterm [$block getBTerms] {
     set_dont_touch [get_nets [plain_name $net]]
   }
 }
+
+# Distribution trees
+# The core reset and scan_en get a balanced tree of buffers placed among
+# their sinks, at most 8 loads a buffer. repair_design alone buffered the
+# core reset as a chain of 29. Data nets are left to repair, which shapes
+# their trees for slack: placed trees on all 212 of them raised global-route
+# overflow tenfold in a trial.
+set tree_index 0
+foreach net [fanout_tree_nets $fanout_tree_sinks $distribution_pins] {
+  set name [$net getName]
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  lassign [build_fanout_tree $net 8 fanout_tree[incr tree_index]] buffers levels
+  puts [format "fanout tree %d: %s, %d sinks, %d buffers in %d levels" \
+    $tree_index $name $sinks $buffers $levels]
+}
+# Repair must not resize or rebuffer the trees, which took the core reset
+# past 20 levels again in trials, so their buffers and nets are kept as
+# built. Their slews at placement stay under 0.4 ns.
+foreach inst [$block getInsts] {
+  if {[string match fanout_tree* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [output_net $inst] setDoNotTouch 1
+  }
+}
+
+# Repair
 repair_tie_fanout
 repair_design -max_wire_length $max_wire_length
 

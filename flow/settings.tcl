@@ -179,6 +179,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.72
 # Synthesis's buffer trees over this many sinks are rebuilt after placement
 set fanout_tree_sinks 64
+set distribution_pins {RESET_B SET_B SCE}
 set place_seed 1
 set max_wire_length 1500
 set place_setup_margin 0.05
