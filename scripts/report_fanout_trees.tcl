@@ -22,7 +22,9 @@ read_liberty $sram_dir/lib/${sram_cell}_$sram_corner.lib
 read_db $database
 # The flow's constraints leave scan_en and test_mode free, which times the
 # trees that both modes hold constant
+# The port budgets take their reference register from the built tree.
 set sdc [expr {$mode eq "flow" ? "constraints/flow.sdc" : "constraints/$mode.sdc"}]
+set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
