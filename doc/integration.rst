@@ -72,6 +72,14 @@ block's ``clk`` and ``ring_clk`` pins with the latency that the models
 give, and port delays count from the mean arrival at the port registers,
 not from the clock pin.
 
+Note that the models carry the 5% on-chip variation of the functional
+constraints in their setup arcs but not in their clock-to-output arcs,
+which match the block's own timing without derates to within 2 ps
+(``make check-handoff``). The chip must derate the models' cells as it
+derates its own. Without that, a candidate output at slow arrives up to
+0.13 ns later than the model says (2.705 against 2.577 ns at
+``cand_data[0]`` on R3's layout).
+
 Physical
 --------
 
