@@ -1,18 +1,18 @@
 name,figure,value
 isolation_engine,bench_cycles_per_event,48
-isolation_engine,cell_area_um2,2.58772e+06
+isolation_engine,cell_area_um2,2.59714e+06
 isolation_engine,core_area_um2,4.25909e+06
 isolation_engine,die_area_um2,4.60966e+06
 isolation_engine,excepted_endpoints,9720
 isolation_engine,exceptions,18
-isolation_engine,hold_slack_ns,0.070165
+isolation_engine,hold_slack_ns,0.043687
 isolation_engine,max_delays_ns,6.25
 isolation_engine,period_ns,6.25
-isolation_engine,power_mw,134.75
-isolation_engine,setup_slack_ns,0.114118
+isolation_engine,power_mw,135.072
+isolation_engine,setup_slack_ns,0.172188
 isolation_engine,synth_cells,118400
 isolation_engine,timed_endpoints,134614
-isolation_engine,wire_length_um,9.90756e+06
+isolation_engine,wire_length_um,1.0152e+07
 isolation_engine_eco,bench_cycles_per_event,48
 isolation_engine_eco,cell_area_um2,2.59097e+06
 isolation_engine_eco,core_area_um2,4.25909e+06
