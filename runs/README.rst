@@ -91,11 +91,29 @@ follows the table.
      - 0
      - 0
      - 2.59
+   * - R4
+     - ``9cc8d9e``
+     - GDS, whole sign-off
+     - +0.172
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.60
+   * - E2
+     - ``9cc8d9e``
+     - ECO revision, GDS, whole sign-off (DRC main rules)
+     - +0.171
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.60
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's
-DRC count. The picture ``final.png`` is the base layout of R3, and
-``eco.png`` that of E1, each the flow's ``build/pnr`` picture scaled to
+DRC count. The picture ``final.png`` is the base layout of R4, and
+``eco.png`` that of E2, each the flow's ``build/pnr`` picture scaled to
 800 pixels (``convert -resize 800x -colors 64``).
 
 Records
@@ -106,3 +124,4 @@ Records
 * :doc:`r1_first_signoff`
 * :doc:`r2_r3_closure`
 * :doc:`e1_eco_revision`
+* :doc:`r4_e2_reset_tree`

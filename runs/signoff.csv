@@ -14,16 +14,16 @@ isolation_engine,synth_cells,118400
 isolation_engine,timed_endpoints,134614
 isolation_engine,wire_length_um,1.0152e+07
 isolation_engine_eco,bench_cycles_per_event,48
-isolation_engine_eco,cell_area_um2,2.59097e+06
+isolation_engine_eco,cell_area_um2,2.60029e+06
 isolation_engine_eco,core_area_um2,4.25909e+06
 isolation_engine_eco,die_area_um2,4.60966e+06
 isolation_engine_eco,excepted_endpoints,9720
 isolation_engine_eco,exceptions,18
-isolation_engine_eco,hold_slack_ns,0.070238
+isolation_engine_eco,hold_slack_ns,0.043685
 isolation_engine_eco,max_delays_ns,6.25
 isolation_engine_eco,period_ns,6.25
-isolation_engine_eco,power_mw,134.777
-isolation_engine_eco,setup_slack_ns,0.112985
+isolation_engine_eco,power_mw,135.114
+isolation_engine_eco,setup_slack_ns,0.171214
 isolation_engine_eco,synth_cells,118400
 isolation_engine_eco,timed_endpoints,134614
-isolation_engine_eco,wire_length_um,9.97643e+06
+isolation_engine_eco,wire_length_um,1.02324e+07
