@@ -169,15 +169,17 @@ ci: final eco
 
 # Sign-off
 # The whole sign-off run on each revision's layout, then our own checks on
-# it. All of them run, and the target fails if any fails.
+# it. All of them run, and the target fails if any fails. A release is
+# judged with SIGNOFF_FLAGS=--release.
 SIGNOFF_ECO_RUN := signoff run signoff/$(TOP)_eco.toml
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: final eco
 	@status=0; \
-	$(SIGNOFF_RUN) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(PNR_DIR)/final.v CLOCK_DB=$(PNR_DIR)/final.odb || status=1; \
-	$(SIGNOFF_ECO_RUN) || status=1; \
+	$(SIGNOFF_ECO_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(PNR_DIR)/eco.v CLOCK_DB=$(PNR_DIR)/eco.odb \
 	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco/parasitics EM_DB=$(PNR_DIR)/eco.odb \
 	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco/ir CHECK_DIR=$(BUILD)/checks/eco || status=1; \
