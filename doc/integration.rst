@@ -5,7 +5,9 @@ The block is delivered in two revisions with the same RTL, netlist logic,
 clock tree, SRAM placement and scan order. The base revision has the
 candidate pins on the east edge. The ECO revision moves them to the east
 half of the north edge, where the chip's revised floorplan puts the output
-serializer, and is timed against the revised port budgets.
+serializer, and is timed against the revised port budgets. That floorplan
+revision still awaits the link team's approval, so both revisions are
+delivered and the chip takes the one that matches its floorplan.
 
 Views
 -----
@@ -67,26 +69,68 @@ Timing at the boundary
 
 Every input is captured by a flop behind its port buffer, and every output
 leaves a flop through one or more buffers, so the timing models have no
-combinational arc from input to output. The chip's clock tree must meet the
-block's ``clk`` and ``ring_clk`` pins with the latency that the models
-give, and port delays count from the mean arrival at the port registers,
-not from the clock pin.
+combinational arc from input to output. Port delays count from the mean
+clock arrival at the port registers, not from the clock pin. The chip's
+clock tree must therefore reach the block's ``clk`` and ``ring_clk`` pins
+early by that mean latency, which the table gives for the base layout
+(whole sign-off run R4). The ECO revision keeps the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean at port registers
+     - ``clk``, all registers
+     - ``ring_clk``, mean at port registers
+   * - slow (1.08 V, 125 C)
+     - 1.899 ns
+     - 1.797 to 2.148 ns
+     - 1.123 ns
+   * - typ (1.20 V, 25 C)
+     - 1.226 ns
+     - 1.145 to 1.444 ns
+     - 0.737 ns
+   * - fast (1.32 V, -40 C)
+     - 0.840 ns
+     - 0.776 to 1.034 ns
+     - 0.514 ns
+
+The twelve SRAM clock pins are reached earlier than their capture
+registers on purpose (0.78 to 1.07 ns at slow), to meet the SRAMs' input
+hold. The chip sees no SRAM pin, so this needs nothing at the top.
 
 Note that the models carry the 5% on-chip variation of the functional
 constraints in their setup arcs but not in their clock-to-output arcs,
 which match the block's own timing without derates to within 2 ps
 (``make check-handoff``). The chip must derate the models' cells as it
 derates its own. Without that, a candidate output at slow arrives up to
-0.13 ns later than the model says (2.705 against 2.577 ns at
-``cand_data[0]`` on R3's layout).
+0.13 ns later than the model says (2.649 to 2.777 ns with the derates
+against 2.523 to 2.644 ns without, on R4's layout).
+
+Supply
+------
+
+The supply pins are the vertical TopMetal1 straps of ``VDD`` (27 straps)
+and ``VSS`` (25 straps), each 6 um wide at a pitch of 100 um per net. They
+are joined at every crossing to the Metal1 rails and to the horizontal
+Metal5 straps (2 um wide), and each SRAM has Metal5 straps of its own over
+its supply bands. The chip feeds the TopMetal1 straps from its TopMetal2
+grid, with vias wherever its straps cross them.
+
+The static drop inside the block, with ideal supplies at every TopMetal1
+strap and the power of the testbench's sustained workload (135.1 mW at the
+typical corner), is 0.079% on ``VDD`` (0.95 mV) and 0.087% on ``VSS``
+(1.05 mV) in run R4, against the block's share of 2% per rail (24 mV).
+The chip's own drop down to the straps adds to these figures. The DC
+current density of the straps and vias is within the
+technology's limits (our own check, ``make check-em``).
 
 Physical
 --------
 
-The supply pins are the TopMetal1 straps, ``VDD`` and ``VSS``. TopMetal2 is
-free for the chip, which feeds the straps from above. The keep-out (x 1,340
-to 1,490 um, y 936 to 1,086 um) holds no shape of the block on any layer,
-and the chip may run the monitor's supply straps through it. Signals use
+The block uses no TopMetal2, which is free for the chip. The keep-out
+(x 1,340 to 1,490 um, y 936 to 1,086 um) holds no shape of the block on
+any layer, and the chip may run the monitor's supply straps through it. Signals use
 Metal1 to Metal5, and pins are on Metal3 (west and east edges) and Metal4
 (south and north edges).
 
@@ -101,3 +145,58 @@ north edge from x 2,037 to 2,470 um: the southmost pin of the east edge
 which now drives a new buffer beside the new pin, and repair buffers the net
 between them. Every base cell stays where it was, and the clock tree keeps
 its cells, sizes and nets.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Each is asserted asynchronously and released through a two-stage
+synchronizer of its own clock. Each must be held low for at least 8
+``ring_clk`` periods (200 ns) with both clocks running, alone or together.
+What each one clears is given in the interface specification, section
+Resets.
+
+Scan and test
+-------------
+
+Every flop is a scan flop, in 18 chains split by clock domain. The SRAMs
+are not in the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Length
+   * - 0 to 15
+     - ``clk``
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
+     - 1,278 or 1,279 flops
+   * - 16 and 17
+     - ``ring_clk``
+     - ``scan_in[16]``, ``scan_in[17]``, ``scan_out[16]``, ``scan_out[17]``
+     - 1,215 flops each
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - Functional (``func``)
+     - 0
+     - 0
+     - ``clk`` 160 MHz, ``ring_clk`` 40 MHz
+   * - Scan shift (``shift``)
+     - 1
+     - 1
+     - both at 25 MHz
+
+With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and
+``ring_rst_n`` straight through, and every clock gate is open. Both test
+inputs must be tied to 0 in the chip's functional mode. The chain order,
+flop by flop, is written by the layout flow as ``scan_chains.txt`` beside
+the routed database, and both revisions have the same order.
+
