@@ -109,6 +109,24 @@ follows the table.
      - 0
      - 0
      - 2.60
+   * - R5
+     - ``7d4fdec``
+     - GDS, release sign-off (DRC main rules), clean clone
+     - +0.172
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.60
+   * - E3
+     - ``7d4fdec``
+     - ECO revision, GDS, release sign-off (DRC main rules), clean clone
+     - +0.171
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.60
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's
@@ -125,3 +143,4 @@ Records
 * :doc:`r2_r3_closure`
 * :doc:`e1_eco_revision`
 * :doc:`r4_e2_reset_tree`
+* :doc:`r5_e3_release`
