@@ -15,49 +15,74 @@ The picture is the routed base layout of run R4 (commit `9cc8d9e`): the SRAM
 pairs on the west, the ingest column with the keep-out, the six lanes and the
 output strip on the east edge.
 
-## Targets and results
+## Release 1.0
 
-The base revision is **signed off**: the whole sign-off run R4 on the
-layout of commit `9cc8d9e`, rebuilt by `make` into an empty build folder,
-gave SIGNOFF PASS with 29 checks passed, DRC with the deck's extra
-rules and LVS among them, and the die-area goal judged (4,609,660 um2
-against at most 4,610,000). Its figures are the `isolation_engine` rows of
-`runs/signoff.csv`. Our own checks (scan shift through all 18 chains,
-four-state outputs after reset, clock insertion, skew and SRAM clock lead
-at three corners, DC current density) pass on it too. R4 builds the core
-reset and scan_en as placed trees (run record "R4 and E2: the reset tree"):
-the reset reaches its 20,457 flops through 7 levels instead of 29, and
-recovery has 2.01 ns to spare at slow instead of 0.70 ns.
+Release 1.0 delivers both revisions, **signed off**. Its figures are those
+of runs R5 and E3 at commit `7d4fdec`: a clean clone with an empty build
+folder, built by `make` and judged by `make signoff SIGNOFF_FLAGS=--release`,
+which gave SIGNOFF PASS under the release bars on the base layout (30
+checks passed, R5) and on the ECO layout (31 checks passed, E3, the frozen
+check among them), with `signoff/pending` empty. Our own checks passed on
+both, and `make handoff` and `make check-handoff` (58 items) followed.
+The layouts are byte for byte those of the whole sign-off runs R4 and E2
+at `9cc8d9e`, and every figure agrees with the recorded rows of
+`runs/signoff.csv` (run record "R5 and E3: release 1.0"). Later commits
+change only documents and records.
 
 The RTL is frozen at commit `9f4260b`, the last change to `rtl/`, as the
 specification's section RTL freeze records with the outline that 62%
-starting utilization gives (a die of 2,530 x 1,822 um). A later RTL change
-needs a reason from a report, a review or a failing test.
+starting utilization gives (a die of 2,530 x 1,822 um).
 
-The ECO revision is **signed off** too: its whole sign-off run E2 (ECO
-stage of the same commit on R4's layout) gave SIGNOFF PASS with 30
-checks passed, LVS and the frozen check among them, and its figures are the
-`isolation_engine_eco` rows of `runs/signoff.csv`. Its DRC ran the deck's
-main rules only (`signoff/isolation_engine_eco_main_rules.toml`), as a
-release run does: two whole runs with the extra rules do not fit side by
-side in the sign-off machine's 47 GB, and the ECO's earlier run E1 passed
-them on R3's layout. Our own checks pass on it as well. The extra rules
-take about 3 hours on either layout.
+Closed in this release:
+
+- Every check of sign-off, with the release bars, on both revisions:
+  function, equivalence, crossings, timing in both modes at three corners,
+  electrical, power, IR drop, antennas, DRC (main rules), LVS, the goals
+  and the recorded figures. The base layout also passed the DRC deck's
+  extra rules in the whole run R4.
+- Our own checks on both layouts: scan shift through all 18 chains,
+  four-state outputs after reset in the RTL and the netlist, clock
+  insertion, skew and SRAM clock lead at three corners, DC current density.
+- The hand-off views of both revisions, compared with their layouts and
+  with the block's own timing at each corner, and the integration notes.
+
+Open, or measured only in part:
+
+- The DRC deck's extra rules have not passed on the ECO layout. A release
+  run leaves them out above 10,000 cells, and two runs of them on E2's
+  layout were ended by the kernel for lack of memory beside the release
+  runs. The ECO's earlier layout passed them in run E1.
+- The timing models' clock-to-output arcs carry no on-chip variation, up to
+  0.13 ns at slow, so the chip must derate them (integration notes, section
+  Timing at the boundary).
+- Seven mutants survive in sign-off's draw, each argued unobservable at the
+  ports in the verification document. The draw passes its bar (27 of 30 and
+  16 of 20 caught).
+- Some data nets over 64 sinks keep the deep buffer trees that timing
+  repair builds for them (`u_ingest.row_valid` 22 levels, `u_seeds.finish[3]`
+  17), with every sink meeting timing, because placed trees on all of them
+  overflowed global routing in a trial.
+- Power (135.1 mW) is at the typical corner on the testbench's workload,
+  with activity from a simulation without cell delays, so glitch power is
+  left out. The IR drop is the block's own, from ideal supplies at its
+  TopMetal1 straps.
+- Hold at fast has 44 ps to spare, on the SRAM data inputs of pair 5, whose
+  SRAM clock lead is the smallest of the tree.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow (1.08 V, 125 C) | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.172 ns (func), +3.61 ns (shift) | R4, `9cc8d9e` |
-| Hold at every corner | 50 ps uncertainty | +0.044 ns at fast (1.32 V, -40 C) | R4, `9cc8d9e` |
-| Ring clock | 40 MHz, asynchronous | setup +11.0 ns in the flow's timing, crossings by sign-off's check | R3, `12f7dac` |
-| Clock tree insertion and skew (clk) | at most 3.0 ns, 0.6 ns | 2.15 ns, 0.35 ns at slow; 1.03 ns, 0.26 ns at fast, skew over the registers. The SRAM clock pins lead their capture registers on purpose, to meet the SRAMs' input hold: by 0.85 to 1.29 ns at slow and 0.33 to 0.63 ns at fast | R4, `9cc8d9e` (own check) |
-| Port delays, base | 2.5 ns in, 2.8 ns out, ring 10 ns | met in both modes at all corners | R4, `9cc8d9e` |
-| Port delays, ECO | 3.4 ns in, 3.4 ns out | met in both modes at all corners (setup +0.171 ns, hold +0.044 ns over the block); candidate outputs with 0.96 ns to spare at slow | E2, `9cc8d9e` |
-| ECO changes | at most 3% of instances, clock tree frozen | 259 cells added (0.2%), none moved or resized, clock tree unchanged (frozen check) | E2, `9cc8d9e` |
-| Starting utilization | 62% | 62.0% (75.2% placed) | R4, `9cc8d9e` |
-| Cells | about 105,000 | 118,400 synthesized (LANES = 6) | R4, `9cc8d9e` |
-| Die area | at most 4,610,000 um2 (outline at RTL freeze) | 4,609,660 um2 (2,530 x 1,822 um) | R4, `9cc8d9e` |
+| Core clock, setup at slow (1.08 V, 125 C) | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.172 ns (func), +3.61 ns (shift) | R5, `7d4fdec` |
+| Hold at every corner | 50 ps uncertainty | +0.044 ns at fast (1.32 V, -40 C) | R5, `7d4fdec` |
+| Ring clock | 40 MHz, asynchronous | setup +11.56 ns in the ring_clk group at slow, crossings passed | R5, `7d4fdec` |
+| Clock tree insertion and skew (clk) | at most 3.0 ns, 0.6 ns | 2.15 ns, 0.35 ns at slow; 1.03 ns, 0.26 ns at fast, skew over the registers. The SRAM clock pins lead their capture registers on purpose, to meet the SRAMs' input hold: by 0.85 to 1.29 ns at slow and 0.33 to 0.63 ns at fast | R5, `7d4fdec` (own check) |
+| Port delays, base | 2.5 ns in, 2.8 ns out, ring 10 ns | met in both modes at all corners | R5, `7d4fdec` |
+| Port delays, ECO | 3.4 ns in, 3.4 ns out | met in both modes at all corners (setup +0.171 ns, hold +0.044 ns over the block); candidate outputs with 0.96 ns to spare at slow | E3, `7d4fdec` |
+| ECO changes | at most 3% of instances, clock tree frozen | 259 cells added (0.2%), none moved or resized, clock tree unchanged (frozen check) | E3, `7d4fdec` |
+| Starting utilization | 62% | 62.0% (75.2% placed) | R5, `7d4fdec` |
+| Cells | about 105,000 | 118,400 synthesized (LANES = 6) | R5, `7d4fdec` |
+| Die area | at most 4,610,000 um2 (outline at RTL freeze) | 4,609,660 um2 (2,530 x 1,822 um) | R5, `7d4fdec` |
 | Core reset distribution | balanced tree, at most 8 loads a buffer | 2,926 buffers in 7 levels, sink arrivals 4.46 to 5.52 ns, recovery +2.01 ns at slow | R4, `9cc8d9e` |
-| Static IR drop | 2% per rail | 0.087% (1.05 mV) at 135.1 mW on the bench workload | R4, `9cc8d9e` |
+| Static IR drop | 2% per rail | 0.087% (1.05 mV) at 135.1 mW on the bench workload, both revisions | R5, E3, `7d4fdec` |
 | Throughput | one event per 48 cycles | 48 cycles per event | bench `workload` |
 | Median valid | 10 cycles after the last tower | 9 cycles, by the specification's timeline | bench, every run |
 
@@ -88,19 +113,11 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 | --- | --- |
 | `make` | Synthesis, every layout stage of the base revision and the ECO, each redone when the content of its inputs changes |
 | `make sim` | The testbench's runs in Verilator |
-| `make ci` | The test command: what CI runs on every landing (28 minutes from a clean clone of `b441eaf` on 15 cores) |
-| `make signoff` | The whole sign-off run of each revision, then our own checks on it |
+| `make ci` | The test command: what CI runs on every landing (29 minutes in CI at `edf188b`) |
+| `make signoff` | The whole sign-off run of each revision, then our own checks on it. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions |
 | `make check-handoff` | The hand-off views against the layouts and the block's own timing at each corner |
 | `make report-trees` | Every net over 64 sinks with its buffers, depth and sink arrivals (`runs/r4_fanout_trees.csv`) |
 
 Open items stand in `signoff/pending`, each with its figure and reason.
-
-Known weaknesses: some data nets over 64 sinks keep the deep buffer trees
-that timing repair builds for them (`u_ingest.row_valid` 22 levels,
-`u_seeds.finish[3]` 17), with every sink meeting timing, because placed
-trees on all of them overflowed global routing in a trial. The timing
-models' clock-to-output arcs carry no on-chip variation, so the chip must
-derate them (integration notes, section Timing at the boundary). Seven
-mutants survive in sign-off's draw, each argued unobservable at the ports
-in the verification document.
+Known weaknesses are listed under Release 1.0.
