@@ -25,7 +25,9 @@ Views
    * - ``isolation_engine.lef``
      - Abstract with pins on the edges, supply pins on TopMetal1 and
        obstructions grown from the block's shapes. The keep-out is left
-       free.
+       free. Every input pin carries its antenna gate area and every
+       output its diffusion area, so the chip's router can check antennas
+       across the edge.
    * - ``isolation_engine.v``, ``isolation_engine_power.v``
      - Routed netlist, without and with supply connections, fill cells left
        out

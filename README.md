@@ -27,7 +27,7 @@ both, and `make handoff` and `make check-handoff` (58 items) followed.
 The layouts are byte for byte those of the whole sign-off runs R4 and E2
 at `9cc8d9e`, and every figure agrees with the recorded rows of
 `runs/signoff.csv` (run record "R5 and E3: release 1.0"). Later commits
-change only documents and records.
+change only documents, records and the excerpt script of the records.
 
 The RTL is frozen at commit `9f4260b`, the last change to `rtl/`, as the
 specification's section RTL freeze records with the outline that 62%
