@@ -41,6 +41,9 @@ Views
      - Constraints of the two modes
    * - ``isolation_engine.pins``
      - The pin order: edge, position along the edge, pin, layer and centre
+   * - ``timing_model.sdc``
+     - The functional constraints without their driving cells, from which
+       the timing models are written
 
 The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
 counts the port budgets from the mean clock arrival at the registers. The
