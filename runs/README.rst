@@ -127,6 +127,15 @@ follows the table.
      - 0
      - 0
      - 2.60
+   * - E4
+     - ``9cc8d9e`` (E2's layout, equal to E3's)
+     - ECO revision, DRC with the extra rules only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's

@@ -227,11 +227,24 @@ What was not run
 ----------------
 
 * The DRC deck's extra rules were not part of R5 and E3. R4 passed them
-  on the same base layout. E2's layout had not been run with them, and a
-  run of those rules alone on it was started on the kept build. It was
-  ended twice by the kernel for lack of memory while a release run went
-  beside it, so it was started again once the release runs had ended.
-* CI was not run as a clean clone in this series. It runs when the work
+  on the same base layout. For the ECO layout, run E4 is sign-off's DRC
+  check alone (``--only drc``) on the kept build of E2, whose ``eco.def``
+  is E3's byte for byte. The kernel ended its first two attempts for lack
+  of memory while a release run went beside them (they had the higher
+  out-of-memory score on purpose), and the third, started once the
+  release runs had ended, passed in 2 h 41 min::
+
+      PASS  drc          3 of 3 items passed, 9671 s
+              note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+              note: density was not checked
+
+  Its deck item reads "ran 862 KLayout rules", against 590 with the main
+  rules alone, with no marker.
+* Sign-off's DRC notes that density was not checked, in every run. The
+  block has no metal fill of its own, so density is left to the chip's
+  fill and its DRC.
+* CI ran once as a clean clone of ``4836c22`` on this machine, with an
+  empty home folder, and passed in 1,655 s. It runs again when the work
   lands.
 * Before R5 a base release run was started by mistake on the kept build
   of R4 and stopped after 30 minutes, with no verdict. It emptied R4's

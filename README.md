@@ -38,8 +38,9 @@ Closed in this release:
 - Every check of sign-off, with the release bars, on both revisions:
   function, equivalence, crossings, timing in both modes at three corners,
   electrical, power, IR drop, antennas, DRC (main rules), LVS, the goals
-  and the recorded figures. The base layout also passed the DRC deck's
-  extra rules in the whole run R4.
+  and the recorded figures. The DRC deck's extra rules, which a release
+  leaves out, passed on the same layouts too: the base in the whole run R4,
+  the ECO in a DRC run of its own (E4, 862 rules, no marker).
 - Our own checks on both layouts: scan shift through all 18 chains,
   four-state outputs after reset in the RTL and the netlist, clock
   insertion, skew and SRAM clock lead at three corners, DC current density.
@@ -48,10 +49,8 @@ Closed in this release:
 
 Open, or measured only in part:
 
-- The DRC deck's extra rules have not passed on the ECO layout. A release
-  run leaves them out above 10,000 cells, and two runs of them on E2's
-  layout were ended by the kernel for lack of memory beside the release
-  runs. The ECO's earlier layout passed them in run E1.
+- Sign-off's DRC does not check density. The block has no metal fill, so
+  density is left to the chip's fill and its DRC.
 - The timing models' clock-to-output arcs carry no on-chip variation, up to
   0.13 ns at slow, so the chip must derate them (integration notes, section
   Timing at the boundary).
@@ -113,7 +112,7 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 | --- | --- |
 | `make` | Synthesis, every layout stage of the base revision and the ECO, each redone when the content of its inputs changes |
 | `make sim` | The testbench's runs in Verilator |
-| `make ci` | The test command: what CI runs on every landing (29 minutes in CI at `edf188b`) |
+| `make ci` | The test command: what CI runs on every landing (28 minutes from a clean clone of `4836c22` on this machine) |
 | `make signoff` | The whole sign-off run of each revision, then our own checks on it. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions |
 | `make check-handoff` | The hand-off views against the layouts and the block's own timing at each corner |
