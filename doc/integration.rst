@@ -135,7 +135,9 @@ Physical
 
 The block uses no TopMetal2, which is free for the chip. The keep-out
 (x 1,340 to 1,490 um, y 936 to 1,086 um) holds no shape of the block on
-any layer, and the chip may run the monitor's supply straps through it. Signals use
+any layer, and the chip may run the monitor's supply straps through it.
+The block has filler cells but no metal fill, so the chip's fill must
+cover it to meet the density rules. Signals use
 Metal1 to Metal5, and pins are on Metal3 (west and east edges) and Metal4
 (south and north edges).
 
