@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
 # Proves a netlist equal to the RTL: tools/equiv.sh NETLIST [scan]
 # With "scan" the netlist has stitched chains: scan_en and test_mode are held
-# at 0 and scan_out is taken off both designs.
+# at 0 and scan_out is taken off both designs. BUILD names the build folder
+# whose synthesis gives the reference and hints, and DESIGN the design
+# description whose RTL the scan reference is made from.
 set -euo pipefail
 
 netlist=$1
 scan=${2:-}
 build=${BUILD:-build}
+design=${DESIGN:-design.json}
 synth=$build/synth
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -24,7 +27,7 @@ if [ -z "$scan" ]; then
   cp "$netlist" "$work/in/netlist.v"
   constants=""
 else
-  mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+  mapfile -t rtl < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
   gatesyn ref --top isolation_engine --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out \
     -o "$work/in/reference.v" "${rtl[@]}"
   # The netlist keeps the chain's last flops, which then drive nothing outside.

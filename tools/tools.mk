@@ -9,6 +9,9 @@ EQUIV_THREADS ?= 4
 SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
+# Synthesis of a layout patch: $(SYNTH_PATCH) SOURCE SDC NETLIST
+SYNTH_PATCH = gatesyn tools/synth_patch.tcl
+
 # Place and route, one stage script a call: $(PNR) flow/STAGE.tcl
 # The signed-off layouts were made with 8 threads, the default. A clean
 # checkout at 4 threads gave the same DEF for run R3, but the router does
