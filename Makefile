@@ -13,7 +13,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place cts grt route repair final eco equiv sim lint clean ci FORCE
 
-all: final eco
+all: final eco release-1.1
 
 # Sources and models
 RTL := rtl/isolation_pkg.sv $(filter-out rtl/isolation_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -82,6 +82,65 @@ $(eval $(call layout_stage,finish,$(PNR_DIR)/10_repair.odb flow/merge_gds.py flo
 # ECO revision on the routed base layout
 $(eval $(call layout_stage,eco,$(PNR_DIR)/final.odb constraints/func.sdc flow/merge_gds.py flow/draw_layout.tcl,$(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.v $(PNR_DIR)/eco_power.v $(PNR_DIR)/eco.spef $(PNR_DIR)/eco.gds $(PNR_DIR)/eco.png))
 
+# Release 1.1
+# The pileup rounding change is a patch on a copy of the RTL, so that the 1.0
+# layouts still rebuild from rtl/ as released. The functional ECO stage then
+# takes each routed 1.0 layout to release 1.1 with a small patch of gates
+# around the existing multiplier, and the equivalence check proves it.
+R11_DIR := $(BUILD)/r11
+R11_RTL := $(patsubst rtl/%,$(R11_DIR)/rtl/%,$(RTL))
+R11_SYNTH_DIR := $(R11_DIR)/synth
+R11_PNR_DIR := $(R11_DIR)/pnr
+R11_PATCH_DIR := $(R11_DIR)/patch
+R11_PATCH := $(R11_PATCH_DIR)/pileup_half.v $(R11_PATCH_DIR)/pileup_increment.v
+
+$(R11_RTL) &: $(RTL) eco/pileup_rounding.patch
+	rm -rf $(R11_DIR)/rtl
+	mkdir -p $(R11_DIR)/rtl
+	cp $(RTL) $(R11_DIR)/rtl/
+	patch -s -p1 -d $(R11_DIR) < eco/pileup_rounding.patch
+
+$(R11_DIR)/design.json: design.json scripts/release_design.py $(R11_RTL)
+	scripts/release_design.py $(R11_DIR)/rtl $@
+
+$(eval $(call stamp,r11_synth,$(R11_RTL) constraints/flow.sdc tools/synth.tcl,$(SYNTH_VERSION)))
+
+$(R11_SYNTH_DIR)/$(TOP).v &: $(HASH_DIR)/r11_synth
+	@mkdir -p $(R11_SYNTH_DIR) $(LOG_DIR)
+	BUILD=$(R11_DIR) $(SYNTH) $(R11_RTL) 2>&1 | tee $(LOG_DIR)/r11_synth.log
+
+# The patch's modules, each synthesized on its own with the arrivals of the
+# routed lanes
+$(eval $(call stamp,r11_patch,$(wildcard eco/pileup_*.sv eco/pileup_*.sdc) tools/synth_patch.tcl,$(SYNTH_VERSION)))
+
+$(R11_PATCH) &: $(HASH_DIR)/r11_patch
+	@mkdir -p $(R11_PATCH_DIR) $(LOG_DIR)
+	for module in pileup_half pileup_increment; do \
+	  $(SYNTH_PATCH) eco/$$module.sv eco/$$module.sdc $(R11_PATCH_DIR)/$$module.v; \
+	done 2>&1 | tee $(LOG_DIR)/r11_patch.log
+
+# $(call functional_eco,LAYOUT)
+define functional_eco
+$(call stamp,r11_$(1),flow/functional_eco.tcl $(FLOW_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl \
+  constraints/func.sdc $(PNR_DIR)/$(1).odb $(R11_PATCH),$(PNR_VERSION))
+
+$(R11_PNR_DIR)/$(1).odb $(R11_PNR_DIR)/$(1).def $(R11_PNR_DIR)/$(1).v $(R11_PNR_DIR)/$(1)_power.v \
+  $(R11_PNR_DIR)/$(1).spef $(R11_PNR_DIR)/$(1).gds $(R11_PNR_DIR)/$(1).png &: $(HASH_DIR)/r11_$(1)
+	@mkdir -p $(R11_PNR_DIR) $(LOG_DIR)
+	BUILD=$(R11_DIR) ECO_START=$(PNR_DIR)/$(1).odb ECO_PATCH=$(R11_PATCH_DIR) $(PNR) flow/functional_eco.tcl 2>&1 | \
+	  tee $(LOG_DIR)/r11_$(1).log
+endef
+
+$(eval $(call functional_eco,final))
+$(eval $(call functional_eco,eco))
+
+.PHONY: rtl-1.1 synth-1.1 final-1.1 eco-1.1 release-1.1
+rtl-1.1: $(R11_RTL) $(R11_DIR)/design.json
+synth-1.1: $(R11_SYNTH_DIR)/$(TOP).v
+final-1.1: $(R11_PNR_DIR)/final.gds
+eco-1.1: $(R11_PNR_DIR)/eco.gds
+release-1.1: rtl-1.1 synth-1.1 final-1.1 eco-1.1
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
@@ -104,6 +163,17 @@ $(SIM_DIR)/V$(TOP)_tb: $(MODELS) $(RTL) $(BENCH)
 
 sim: $(SIM_DIR)/V$(TOP)_tb
 	scripts/run_bench.sh $< $(SIM_DIR)
+
+# Testbench on the release 1.1 RTL, with the model's rounded pileup
+R11_SIM_DIR := $(R11_DIR)/sim
+
+$(R11_SIM_DIR)/V$(TOP)_tb: $(MODELS) $(R11_RTL) $(BENCH)
+	@mkdir -p $(R11_SIM_DIR) $(LOG_DIR)
+	$(SIM_BUILD) -DPILEUP_ROUNDING -Mdir $(R11_SIM_DIR) --top-module $(TOP)_tb $^ 2>&1 | tee $(LOG_DIR)/r11_sim_build.log
+
+.PHONY: sim-1.1
+sim-1.1: $(R11_SIM_DIR)/V$(TOP)_tb
+	scripts/run_bench.sh $< $(R11_SIM_DIR)
 
 # Lint
 # The clock gate's model is a latch by design.

@@ -176,7 +176,9 @@ column, lower first. An empty slot is all zero.
    * - 24:20
      - Seed column (0 to 23)
    * - 25
-     - Isolated (1 when the seed passes the isolation test)
+     - Isolated (1 when the seed passes the isolation test of the
+       specification, section Isolation, whose pileup release 1.1 rounds
+       to nearest and release 1.0 truncated)
    * - 28:26
      - Hadronic fraction code of the seed tower
    * - 31:29

@@ -59,14 +59,44 @@ fraction bits) and ``area[h]`` (unsigned, 6 integer and 2 fraction bits):
 .. code-block:: text
 
    p      = m * area[h]                  (16 bits, 5 fraction bits)
-   rem    = A - (p >> 5)                 (signed, 17 bits)
+   rem    = A - ((p + 16) >> 5)          (signed, 17 bits)
    pass   = rem < 0  or  (rem << shift) < E * threshold[h][b]
 
-Both sides of the last comparison are exact unsigned integers (up to 31 bits
-on the left and 22 on the right). The isolated bit of the candidate is
-``pass``. For example, with ``m = 0``, ``E = 200`` and ``A = 30``, shift 7 and
-threshold 26 give ``3840 < 5200`` and pass, as do shift 8 and threshold 52
-(``7680 < 10400``), while shift 8 with threshold 26 fails.
+The pileup ``(p + 16) >> 5`` is ``p`` rounded to the nearest whole ET, with
+halves rounded up. It is at most ``(255 * 255 + 16) >> 5 = 2032`` and fits
+11 bits. Both sides of the last comparison are exact unsigned integers (up
+to 31 bits on the left and 22 on the right). The isolated bit of the
+candidate is ``pass``. For example, with ``m = 0``, ``E = 200`` and
+``A = 30``, shift 7 and threshold 26 give ``3840 < 5200`` and pass, as do
+shift 8 and threshold 52 (``7680 < 10400``), while shift 8 with threshold 26
+fails.
+
+Release 1.0 truncated the pileup to ``p >> 5``, which subtracts 0.48 ET too
+little on average, so remainders were biased high and isolation was tighter
+than the threshold table intends. Release 1.1 rounds. The two differ only
+where bit 4 of ``p`` is set (``p mod 32`` of 16 to 31), by one ET of pileup.
+For example, with ``m = 20`` (2.5 ET a tower) and ``area[h] = 51`` (12.75
+towers), ``p = 1020`` and ``p mod 32 = 28``. With ``A = 40``, ``E = 45``,
+shift 4 and threshold 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Pileup
+     - ``rem``
+     - ``rem << 4`` against ``E * 3 = 135``
+     - Isolated
+   * - 1.0
+     - 31
+     - 9
+     - 144, not below
+     - 0
+   * - 1.1
+     - 32
+     - 8
+     - 128, below
+     - 1
 
 Median density
 ~~~~~~~~~~~~~~
@@ -374,6 +404,16 @@ The RTL is frozen at commit ``9f4260b``, the last change to ``rtl/``. The
 first full pass from synthesis to GDS met timing at both corners without an
 RTL change, so that pass called for none. A later RTL change needs a reason
 from a report, a review or a failing test, and is recorded in the runs.
+
+Release 1.1 makes one functional change after release 1.0 was signed off:
+the pileup is rounded to nearest instead of truncated (section Isolation),
+because truncation left the remainders 0.48 ET high on average. It changes
+one statement of ``isolation_lane`` and no register. To keep release 1.0
+buildable byte for byte, ``rtl/`` stays as released and the change is the
+patch ``eco/pileup_rounding.patch``, which the build applies to a copy of
+the RTL. The routed 1.0 layouts take it by a functional ECO: a rounding bit
+and an incrementer in front of each pileup register, around the existing
+multipliers.
 
 At freeze the synthesized netlist has 118,431 cells and 2.022 mm2 of cells
 beside the SRAMs' 0.606 mm2. With the keep-out's 0.0225 mm2, 62% starting

@@ -1,0 +1,34 @@
+# Sign-off of the isolation engine, ECO revision at release 1.1
+include = ["signoff/isolation_engine.limits.toml", "signoff/isolation_engine.shared.toml"]
+design = "build/r11/design.json"
+patience = 3
+
+# The ECO layout after the functional ECO, beside the 1.0 layout that it
+# starts from
+[vars]
+layouts = "build/r11/pnr"
+layout = "eco"
+start = "build/pnr/eco"
+
+[files]
+synth = "build/r11/synth/isolation_engine.v"
+def = "$layouts/$layout.def"
+gds = "$layouts/$layout.gds"
+
+# Modes
+# The functional constraints take the revision's budgets: 3.4 ns for the
+# tower inputs and the candidate outputs.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { revision = "eco" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Frozen since release 1.0
+# The logic changes by the rounding patch, and nothing else may move.
+[frozen]
+start = "$start.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
