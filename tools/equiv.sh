@@ -16,8 +16,9 @@ cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # eqcheck refuses paths through links and inputs in its own folder, so the
-# job runs in the real build folder with its inputs copied one level down.
-work=$(realpath -m "$build/equiv${scan:+_$scan}")
+# job runs in the real build folder with its inputs copied one level down,
+# in a folder of its own for each netlist so that proofs can run side by side.
+work=$(realpath -m "$build/equiv_$(basename "$netlist" .v)${scan:+_$scan}")
 rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$synth/stages" "$work/in/stages"
