@@ -62,7 +62,8 @@
       "+test=reset_core +seed=7",
       "+test=reset_ring +seed=8",
       "+test=reset_both +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=pileup_rounding +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -184,3 +184,65 @@ Second review
      - Eta bin ``min(max(c - 4, 0), 15)`` for area and thresholds alike.
      - Bench run ``contents`` (columns 3, 4, 5, 18, 19, 20)
      - passed, ``6f22d6d``
+
+Release 1.1 review
+------------------
+
+The rounding change of release 1.1 (specification, section Isolation) and
+its functional ECO were reviewed by a reader who had no part in them, for
+faults at the limits of the arithmetic and at mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - The ECO stage looked up each incrementer's input after it had moved
+       the pileup register's D pin to the new net, so the incrementer read
+       its own output, a combinational loop, and the multiplier's output
+       was left without a sink.
+     - serious
+     - The stage keeps each D pin's old net before it reconnects the pin.
+     - Equivalence of both 1.1 netlists with the 1.1 RTL (``ci-1.1``)
+     - passed
+   * - R2
+     - A rounding bit taken from the wrong median (``pending_parity`` or the
+       median being written) passes every bench run, because the settings
+       and medians seldom differ in the cycle that matters.
+     - moderate
+     - None in the design. The gate patch names its registers by query and
+       the proof compares every register's next state.
+     - Equivalence of both 1.1 netlists with the 1.1 RTL
+     - passed
+   * - R3
+     - With the 1.1 RTL and the 1.0 rule in the model, eight of ten bench
+       runs still pass, so the bench barely told the two rules apart.
+     - moderate
+     - Directed run ``pileup_rounding`` on rounding boundaries, in both
+       parities, with a required share of verdicts that differ between
+       the rules.
+     - Bench run ``pileup_rounding`` and the pileup mutants
+     - passed
+   * - R4
+     - The incrementer adds about 0.3 ns to the pileup paths, whose worst
+       slack at 1.0 was 0.49 ns at slow.
+     - moderate
+     - Patch modules synthesized with the measured arrivals, placed by the
+       multipliers' outputs and repaired on extracted routes.
+     - Sign-off slack of both 1.1 revisions
+     - see runs R6, E5
+   * - R5
+     - The identity ``(p + 16) >> 5 = (p >> 5) + p[4]``, with ``p[4]``
+       from the low five bits of the factors, and the 11-bit range were
+       checked for all 65,536 factor pairs, as was the selection of the
+       median and area registers in every cycle that loads a used pileup.
+     - none
+     - None needed.
+     - Equivalence of both 1.1 netlists with the 1.1 RTL
+     - passed

@@ -64,7 +64,8 @@ fraction bits) and ``area[h]`` (unsigned, 6 integer and 2 fraction bits):
 
 The pileup ``(p + 16) >> 5`` is ``p`` rounded to the nearest whole ET, with
 halves rounded up. It is at most ``(255 * 255 + 16) >> 5 = 2032`` and fits
-11 bits. Both sides of the last comparison are exact unsigned integers (up
+11 bits. The largest median that an event can give is 252, so events reach
+a pileup of 2,008 at most. Both sides of the last comparison are exact unsigned integers (up
 to 31 bits on the left and 22 on the right). The isolated bit of the
 candidate is ``pass``. For example, with ``m = 0``, ``E = 200`` and
 ``A = 30``, shift 7 and threshold 26 give ``3840 < 5200`` and pass, as do

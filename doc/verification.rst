@@ -20,6 +20,17 @@ function defines them: masking, seeds and their ranking, the first
 ``2 x LANES`` seeds, window sums, median, eta and ET bins, the isolation test,
 the candidate format and the sort.
 
+The model has both pileup rules. Built with the define ``PILEUP_ROUNDING``
+it subtracts the pileup of release 1.1, ``(p + 16) >> 5``, rounded to nearest
+with halves up, and without it the truncated pileup of release 1.0,
+``p >> 5``. The bench takes the same define, since it is compiled with the
+model. ``make sim`` builds it for the RTL of ``rtl/`` without the define, and
+``make sim-1.1`` and the design description of release 1.1 build it for the
+patched copy of the RTL with the define. Every run prints its rule in its
+first line, such as ``pileup rule: release 1.1, pileup (p + 16) >> 5``. The
+model also keeps the terms of each candidate's test (``p``, the pileup and the
+remainder), which the pileup run counts its coverage from.
+
 Every run first checks the model against the worked examples of the
 specification:
 
@@ -36,6 +47,13 @@ specification:
      - two seeds, in the top row of the U
    * - Every tower at 1023
      - no seed, ``m = 252``
+   * - ``m = 20``, area 51 (``p = 1020``), ``E = 45``, ``A = 40``, shift 4,
+       threshold 3
+     - truncated: pileup 31, remainder 9, ``144 < 135`` false, not isolated.
+       Rounded: pileup 32, remainder 8, ``128 < 135``, isolated. Both rules
+       are checked in every run.
+   * - ``m = 255``, area 255
+     - pileup 2032 with either rule, which fits the 11-bit pileup register
 
 The model was also compared with an independent recomputation on 300 random
 events with random settings, with no difference.
@@ -203,6 +221,9 @@ stimulus and the ring clock's drift.
        data on idle cycles, while three new settings are shifted in and
        applied at random times.
      - none
+   * - ``pileup_rounding``
+     - 48 built events around the pileup rule of release 1.1, below.
+     - none
 
 The six frozen ring edges follow from the synchronizers alone. The request
 needs two core edges to be seen, and the core can raise the acknowledge at
@@ -219,11 +240,159 @@ with every second bit set. One shift gives the other phase, which masks the
 other half of the columns and changes every field, so a new setting costs one
 ring cycle instead of 2,424.
 
+Pileup rule of release 1.1
+--------------------------
+
+Rounding changes the pileup only where ``p = m * area[h]`` has ``p mod 32``
+of 16 or more, and then by one unit, so random events seldom change their
+verdict with it. The run ``pileup_rounding`` therefore builds its events. Each
+planned seed gets a 7 x 7 window of its own with a chosen core ``E`` and
+annulus ``A``. Every other tower stays at or below the seed threshold, so
+that no other seed appears, and the towers outside the windows are then
+chosen so that the histogram gives the median that the plan asks for. The
+median is a property of the whole event, so a plan picks ``m`` to put one
+of its seeds in the wanted class of ``p mod 32``, and the other seeds of the
+event fall where that median puts them. Every edge lies above the largest
+core, so each seed takes ``threshold[h][0]``.
+
+A seed on the edge has ``A = P + r`` with ``r = ceil(E * threshold /
+2^shift)``, so it fails with pileup ``P`` and passes with ``P + 1``. ``P`` is
+the truncated pileup, so where ``p mod 32`` is 16 or more the seed fails in
+release 1.0 and passes in release 1.1. Where it is below 16 both releases
+give the same pileup, and a fault that adds one to it flips the seed.
+
+The run has two settings, seed threshold 40 with shift 4 and seed threshold
+120 with shift 8, and 10 and 14 plans of up to eight seeds, so that every
+seed reaches the output. Each plan is sent twice, in the order a b b a, so
+that it falls in events of both parities. That gives 48 events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - How the run makes it
+   * - ``p mod 32`` of 15, 16 and 31 on the edge
+     - An odd area and a median with ``m * area[h]`` in that class
+       (``m`` of 16, 48, 80 and so on for class 16).
+   * - Remainder near zero
+     - ``A`` one above the truncated pileup, with thresholds of 1 and 2 at
+       shift 8, so that ``E * threshold <= 256``. Truncated, the remainder
+       is 1 and ``256 < E * threshold`` fails. Rounded, it is 0 and passes.
+   * - Rounded pileup just above the annulus
+     - ``A`` equal to the truncated pileup and threshold 0. The remainder is 0
+       and fails when truncated, and -1 and passes when rounded.
+   * - Carry into pileup bit 10
+     - ``151 x 217 = 32767``, ``180 x 182 = 32760`` and ``181 x 181 =
+       32761``, whose pileup is 1023 truncated and 1024 rounded.
+   * - Largest median and area
+     - ``m = 252`` with area 255 (``p = 64260``, pileup 2008) and with area
+       251 (class 20), every tower of the event at 31 or more.
+   * - Worked example
+     - ``m = 20``, area 51, ``E = 45`` and ``A = 40`` at shift 4 and
+       threshold 3, as in the model's self-check.
+
+The bench checks every event against the model as in every other run. The run
+also counts, on the candidates that leave the engine, the cases of the table
+in events of each parity, and fails if one is missing or if no verdict
+differs between the two rules. A candidate counts as on the edge when its
+verdict changes with a pileup one unit higher or lower. The counts on
+release 1.1 (even and odd events):
+
+.. code-block:: text
+
+   pileup_rounding coverage (even+odd events): p mod 32 of 15, 16, 31 on the edge 5+10, 16+16, 13+10; 32 of 32 classes on the edge
+   pileup_rounding coverage (even+odd events): on the edge 178+182, near zero 16+13, negative only when rounded 14+10, carry into pileup bit 10 6+3, m 252 and area 255 1+3; 191 of 384 verdicts differ between the rules
+
+On release 1.0 the first line reads ``5+10, 11+13, 11+6`` and the edge counts
+are lower, because the edges are measured against the truncated pileup. The
+run also passed with seeds 1 to 40 on both releases.
+
+The median cannot go above 252. It reaches bin 31 only when at least half of
+the towers are at 31 or more, and ``N - 2 C(30)`` is then at most
+``bin[31]``, so the fraction is at most 4. The largest pileup that an event
+can give is therefore ``252 x 255`` rounded, 2008, and the register's values
+above it are not reached from the ports. The model's self-check covers
+``255 x 255`` alone.
+
+A bench built with the other rule than its RTL fails ``pileup_rounding`` at
+its first event. The runs ``workload`` and ``random`` fail as well, while
+``late_seeds`` and ``contents`` pass.
+
+Pileup mutants
+~~~~~~~~~~~~~~
+
+``scripts/check_pileup_mutants.sh`` checks that the run catches faults in the
+rounding. Each mutant is a patch in ``tests/cases/pileup_mutants/``
+(``mutant_*.patch`` by default, or the patches named on the command line),
+applied with ``patch -p1`` to a copy of the release 1.1 RTL in a folder of
+its own under ``$BUILD/pileup_mutants``. The script builds the unmutated RTL
+first, which must pass, then each mutant, and runs ``pileup_rounding`` on
+each. It prints ``caught`` or ``SURVIVED`` for each mutant and exits non-zero
+when one survives or when a patch or build fails.
+
+A whole build of the bench takes about 50 s at ``-O1``, as ``make sim``
+builds it, and most of that is the C++ compile. The script compiles at
+``-O0``, which builds the whole bench in about 20 s and runs
+``pileup_rounding`` in 2.5 s instead of 0.3 s. A mutant folder starts as a
+copy of the unmutated build, and the generated files that the mutant leaves
+unchanged keep their old time stamps, so that only the lane's files are
+compiled again. ``MUTANT_OPT=-O1`` compiles as ``make sim`` does, and
+``MUTANT_RUNS=all`` runs every run of ``design.json`` on each mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Mutant
+     - Change in the release 1.1 lane
+     - Runs that fail
+   * - ``mutant_truncation``
+     - Pileup truncated, as in release 1.0
+     - ``pileup_rounding``, ``workload``, ``random``
+   * - ``mutant_half_15``
+     - Half constant 15 instead of 16, wrong only at ``p mod 32 = 16``
+     - ``pileup_rounding`` only
+   * - ``mutant_half_32``
+     - Half constant 32, one more unit on every pileup
+     - ``pileup_rounding``, ``workload``, ``contents``, ``random``
+   * - ``mutant_half_bit3``
+     - Half constant 8, the rounding at bit 3 of the product
+     - ``pileup_rounding``, ``workload``, ``random``
+   * - ``mutant_round_bit5``
+     - Rounding bit taken from bit 5 of the product instead of bit 4
+     - ``pileup_rounding``, ``workload``, ``random``
+   * - ``mutant_carry_dropped``
+     - The carry of the rounding into pileup bit 10 (product bit 15) lost,
+       written as a 15-bit adder with the top bit taken from the product.
+       It is one carry bit in the gates, but not one operator in the RTL.
+     - ``pileup_rounding`` only
+
+Every mutant is caught by ``pileup_rounding``. The other runs were added with
+``MUTANT_RUNS=all`` once, to see what the earlier runs would have found,
+and they miss the half constant of 15 and the lost carry. The script took
+2 min 43 s for the unmutated RTL and the six mutants at ``-O0`` (29 s for the unmutated build,
+16 to 29 s a mutant, the most where the lane's header changes), and 5 min 8 s
+at ``-O1`` with every run. The equivalent patch of the test cases is
+reported ``SURVIVED`` and the script exits with status 1.
+
+What was run for release 1.1: ``make sim`` and ``make sim-1.1``, in which
+the eleven runs pass on each release, the sign-off bench check on both
+design descriptions, which passes 15 of 15 items on each, and the mutant
+script above. The sign-off coverage and mutation checks, the gate-level runs
+and the four-state simulation have not been run with ``pileup_rounding``.
+Note that ``scripts/run_bench.sh`` reads the last line of a log, and
+Verilator 5.046 prints its own closing lines (starting with ``-``) after
+``BENCH PASS``, so it reports every run as failed. The runs were judged by
+their last line before those, as sign-off judges them.
+
 Results
 -------
 
 All runs pass in Verilator 5.046 on the current RTL and in the team's
-four-state simulator, with the same event counts in both. The figure of the
+four-state simulator, with the same event counts in both. ``pileup_rounding``
+has been run in Verilator alone, on the RTL of both releases, and not yet in
+the four-state simulator. The figure of the
 workload is 48 cycles per event, the specification's target.
 
 .. list-table::
@@ -273,9 +442,16 @@ workload is 48 cycles per event, the specification's target.
      - 10
      - 400
      - 0.95
+   * - ``pileup_rounding``
+     - 11
+     - 48
+     - 0.28
 
-The ten runs take 10.8 s together, and a build of the bench with the RTL takes
-about 80 s. Every run also passed with seeds 2 to 7, 11 and 12. Planted faults in a
+The first ten runs took 10.8 s together when they were last timed, and a
+build of the bench with the RTL about 80 s. With ``pileup_rounding`` the
+sign-off bench check measures 5.4 s of simulation for the eleven runs on
+release 1.0 and 5.2 s on release 1.1, on a faster machine, and the build
+takes about 50 s. Every run also passed with seeds 2 to 7, 11 and 12. Planted faults in a
 behavioural stand-in of the engine were each caught by at least one run:
 tables copied at step 1, no drop at the wait limit, no status count, step 1
 taken inside an open event, a ring reset that keeps the request, a core reset
@@ -286,7 +462,9 @@ Mutants
 -------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 more in
-the control logic, and needs 26 and 14 of them caught. The draw depends only
+the control logic, and needs 26 and 14 of them caught. The figures below are
+from the ten runs before ``pileup_rounding``, and the check has not been run
+again since. The draw depends only
 on the text of each expression, so it stays fixed while the bench changes.
 One mutant of the first draw (a clock gate's ``test_mode`` pin stuck at 0) is
 set aside by the check itself, because ``test_mode`` is held at 0 in
@@ -395,5 +573,7 @@ Not covered
   for 255 counted accesses.
 * Scan and ``test_mode``. They are held at 0, and ``scan_out`` is not checked.
 * Any ``LANES`` other than 6, since the bench does not override parameters.
+* Medians of 253 to 255, which no event gives, and with them pileups above
+  2008.
 * A random start state. The RTL runs start from the simulator's initial
   values, and only the gate-level runs start from random states.

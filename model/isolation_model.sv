@@ -23,6 +23,36 @@ package isolation_model_pkg;
   typedef row_t event_t [ROWS];
   typedef bit [31:0] cands_t [OUTPUT_CANDS];
 
+  // Pileup rule: release 1.1 rounds the pileup to nearest, half up, and
+  // release 1.0 truncates it
+`ifdef PILEUP_ROUNDING
+  localparam bit PILEUP_ROUNDING_RULE = 1'b1;
+`else
+  localparam bit PILEUP_ROUNDING_RULE = 1'b0;
+`endif
+
+  function automatic string pileup_rule_name(bit rounding);
+    return rounding ? "release 1.1, pileup (p + 16) >> 5" : "release 1.0, pileup p >> 5";
+  endfunction
+
+  // p = m * area[h] has 5 fraction bits
+  function automatic int pileup_of(int p, bit rounding);
+    return rounding ? (p + 16) >> 5 : p >> 5;
+  endfunction
+
+  // Terms of one candidate's isolation test
+  typedef struct {
+    int median;
+    int area;
+    int threshold;
+    int shift;
+    int core;
+    int annulus;
+    int p;
+    int pileup;
+    longint remainder;
+  } isolation_terms_t;
+
   class isolation_settings;
     bit [ROWS*COLS-1:0] mask;
     bit [9:0] seed_threshold;
@@ -69,6 +99,7 @@ package isolation_model_pkg;
 
   class isolation_model;
     int lanes;
+    bit rounding = PILEUP_ROUNDING_RULE;
 
     // Last event and its results, kept for tests and debugging
     event_t towers;
@@ -79,6 +110,8 @@ package isolation_model_pkg;
     int seed_row [$];
     int seed_col [$];
     cands_t cands;
+    isolation_terms_t terms [OUTPUT_CANDS];
+    isolation_terms_t last_terms;
 
     function new(int lane_count = 6);
       lanes = lane_count;
@@ -163,10 +196,20 @@ package isolation_model_pkg;
           b++;
 
       p = median * s.area[h];
-      remainder = longint'(annulus) - longint'(p >> 5);
+      remainder = longint'(annulus) - longint'(pileup_of(p, rounding));
       left = remainder << s.shift;
       right = longint'(core) * s.threshold[h][b];
       pass = remainder < 0 || left < right;
+
+      last_terms.median = int'(median);
+      last_terms.area = int'(s.area[h]);
+      last_terms.threshold = int'(s.threshold[h][b]);
+      last_terms.shift = int'(s.shift);
+      last_terms.core = core;
+      last_terms.annulus = annulus;
+      last_terms.p = p;
+      last_terms.pileup = pileup_of(p, rounding);
+      last_terms.remainder = remainder;
 
       candidate = '0;
       candidate[13:0] = 14'(core);
@@ -184,7 +227,9 @@ package isolation_model_pkg;
     function cands_t evaluate(event_t event_towers, isolation_settings settings);
       int seed_et [$];
       bit [31:0] found [$];
+      isolation_terms_t found_terms [$];
       bit [31:0] swap;
+      isolation_terms_t swap_terms;
 
       towers = event_towers;
       s = settings;
@@ -220,8 +265,10 @@ package isolation_model_pkg;
       end
 
       // candidates by core ET, then row and column
-      foreach (seed_row[i])
+      foreach (seed_row[i]) begin
         found.push_back(candidate(seed_row[i], seed_col[i]));
+        found_terms.push_back(last_terms);
+      end
       for (int i = 1; i < found.size(); i++)
         for (int j = i; j > 0; j--) begin
           if (!ranks_before(int'(found[j][13:0]), int'({found[j][19:14], found[j][24:20]}),
@@ -230,10 +277,15 @@ package isolation_model_pkg;
           swap = found[j];
           found[j] = found[j - 1];
           found[j - 1] = swap;
+          swap_terms = found_terms[j];
+          found_terms[j] = found_terms[j - 1];
+          found_terms[j - 1] = swap_terms;
         end
 
-      foreach (cands[i])
+      foreach (cands[i]) begin
         cands[i] = i < found.size() ? found[i] : 32'd0;
+        terms[i] = i < found.size() ? found_terms[i] : '{default: 0};
+      end
       return cands;
     endfunction
   endclass
@@ -252,6 +304,7 @@ package isolation_model_pkg;
     event_t towers;
     cands_t cands;
     int misses;
+    int background;
     int shifts [3] = '{7, 8, 8};
     int thresholds [3] = '{26, 52, 26};
     bit passes [3] = '{1, 1, 0};
@@ -288,6 +341,46 @@ package isolation_model_pkg;
         $display("model example: shift %0d threshold %0d gives %h", shifts[i], thresholds[i], cands[0]);
         misses++;
       end
+    end
+
+    // m = 20, area 51, E = 45, A = 40, shift 4 and threshold 3, on the
+    // rounding boundary: p = 1020, pileup 31 and rem 9 fail when truncated,
+    // pileup 32 and rem 8 pass when rounded
+    s = new();
+    s.seed_threshold = 10'd40;
+    s.shift = 4'd4;
+    s.area[6] = 8'd51;
+    foreach (s.threshold[6][b])
+      s.threshold[6][b] = 8'd3;
+    foreach (towers[r])
+      towers[r] = '0;
+    background = 0;
+    for (int r = 0; r < ROWS; r++)
+      for (int c = 0; c < COLS; c++)
+        if (r < 7 || r > 13 || c < 7 || c > 13) begin
+          towers[r][16 * c +: 10] = background < 478 ? 10'd0 : background < 578 ? 10'd2 : 10'd3;
+          background++;
+        end else if (r < 9 || r > 11 || c < 9 || c > 11)
+          towers[r][16 * c +: 10] = 10'd1;
+    towers[10][16 * 10 +: 10] = 10'd45;
+    for (int rule = 0; rule < 2; rule++) begin
+      model.rounding = 1'(rule);
+      cands = model.evaluate(towers, s);
+      if (model.median != 8'd20 || model.seed_count != 1 || model.terms[0].core != 45 ||
+          model.terms[0].annulus != 40 || model.terms[0].pileup != 31 + rule ||
+          model.terms[0].remainder != 9 - rule || cands[0][25] != 1'(rule)) begin
+        $display("model example: %s, m %0d, E %0d, A %0d, pileup %0d, isolated %0d", pileup_rule_name(1'(rule)),
+                 model.median, model.terms[0].core, model.terms[0].annulus, model.terms[0].pileup, cands[0][25]);
+        misses++;
+      end
+    end
+    model.rounding = PILEUP_ROUNDING_RULE;
+
+    // the largest pileup fits 11 bits, and rounding carries into bit 10
+    if (pileup_of(255 * 255, 1'b1) != 2032 || pileup_of(180 * 182, 1'b0) != 1023 ||
+        pileup_of(180 * 182, 1'b1) != 1024) begin
+      $display("model example: pileup of 255 x 255 is %0d", pileup_of(255 * 255, 1'b1));
+      misses++;
     end
 
     // U of seven towers at 40

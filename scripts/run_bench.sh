@@ -18,7 +18,7 @@ for run in "${runs[@]}"; do
   status=0
   # shellcheck disable=SC2086
   "$binary" $run "+period_ns=$period" > "$log" 2>&1 || status=$?
-  if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+  if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     passed=$((passed + 1))
     echo "pass  $name"
   else

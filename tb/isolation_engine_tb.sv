@@ -1092,6 +1092,465 @@ module isolation_engine_tb;
 
   stimulus gen;
 
+  // Pileup rounding run
+  // Events are built around planned seeds: each seed gets its own 7 x 7
+  // window, every tower but the seeds stays at or below the seed threshold,
+  // and the towers outside the windows are then chosen to give the median
+  // that the plan asks for.
+  localparam int EDGE_CASE = 0;
+  localparam int NEAR_ZERO_CASE = 1;
+  localparam int NEGATIVE_CASE = 2;
+  localparam int FIXED_CASE = 3;
+
+  class pileup_seed;
+    int h;
+    int kind;
+    int core;
+    int annulus;
+    int row;
+    int col;
+  endclass
+
+  class pileup_events;
+    stimulus gen;
+    isolation_settings s;
+    int low;
+    int high;
+    pileup_seed seeds [$];
+    int band_cols [6][3];
+    int band_count [6];
+
+    function new(stimulus generator);
+      gen = generator;
+    endfunction
+
+    // Every edge above the largest core, so that each seed takes
+    // threshold[h][0]. Phase 0 has the specification's example in bin 6
+    // (area 51, threshold 3, shift 4). Phase 1 has the largest area in bin 0,
+    // and in bins 1 to 3 the areas 217, 182 and 181, whose products with
+    // medians 151, 180 and 181 (32767, 32760 and 32761) carry into pileup
+    // bit 10 when rounded. Thresholds of 0 give the negative cases, and of
+    // 1 and 2 with shift 8 the cases near zero.
+    function isolation_settings settings(int phase);
+      int areas [2][ETA_BINS] = '{
+        '{27, 45, 63, 13, 99, 77, 51, 121, 5, 35, 143, 19, 87, 111, 69, 153},
+        '{255, 217, 182, 181, 129, 101, 75, 201, 33, 163, 7, 251, 155, 93, 49, 233}};
+      int thresholds [2][ETA_BINS] = '{
+        '{5, 2, 7, 0, 9, 4, 3, 11, 6, 1, 8, 0, 12, 3, 10, 2},
+        '{40, 100, 60, 2, 150, 0, 1, 25, 200, 80, 12, 120, 2, 0, 55, 30}};
+      isolation_settings settings_out;
+      settings_out = new();
+      settings_out.seed_threshold = phase == 0 ? 10'd40 : 10'd120;
+      settings_out.shift = phase == 0 ? 4'd4 : 4'd8;
+      foreach (settings_out.edges[k])
+        settings_out.edges[k] = 14'h3fff;
+      foreach (settings_out.area[h]) begin
+        settings_out.area[h] = 8'(areas[phase][h]);
+        settings_out.threshold[h][0] = 8'(thresholds[phase][h]);
+        for (int b = 1; b < ET_BINS; b++)
+          settings_out.threshold[h][b] = 8'(gen.range(0, 255));
+      end
+      return settings_out;
+    endfunction
+
+    function void start(int lowest);
+      low = lowest;
+      high = int'(s.seed_threshold);
+      seeds.delete();
+      foreach (band_count[i])
+        band_count[i] = 0;
+    endfunction
+
+    // Window in a random band with room, bands 7 rows apart
+    function bit place(pileup_seed seed);
+      int cols [$];
+      int bands [$];
+      if (seed.h == 0)
+        cols = '{3, 4};
+      else if (seed.h == ETA_BINS - 1)
+        cols = '{19, 20};
+      else
+        cols = '{seed.h + 4};
+      for (int i = 0; i < 6; i++)
+        bands.push_back(i);
+      gen.shuffle(bands);
+      foreach (bands[i])
+        foreach (cols[j]) begin
+          bit free;
+          free = band_count[bands[i]] < 3;
+          for (int k = 0; k < band_count[bands[i]]; k++)
+            if (cols[j] - band_cols[bands[i]][k] < 7 && band_cols[bands[i]][k] - cols[j] < 7)
+              free = 1'b0;
+          if (free) begin
+            seed.row = 3 + 7 * bands[i];
+            seed.col = cols[j];
+            band_cols[bands[i]][band_count[bands[i]]] = cols[j];
+            band_count[bands[i]]++;
+            return 1'b1;
+          end
+        end
+      return 1'b0;
+    endfunction
+
+    // Core and annulus for the case, or 0 when bin h cannot give it at median m.
+    // An edge case has A = P + r with r = ceil(E * threshold / 2^shift), so
+    // that the seed fails with pileup P and passes with P + 1. P is the
+    // truncated pileup, or the rounded one in a quarter of the cases.
+    function bit terms(pileup_seed seed, int m);
+      int p;
+      int truncated;
+      int rounded;
+      int threshold;
+      int base;
+      int core_low;
+      int core_high;
+      int rem_low;
+      int rem_high;
+      p = m * int'(s.area[seed.h]);
+      truncated = p >> 5;
+      rounded = (p + 16) >> 5;
+      threshold = int'(s.threshold[seed.h][0]);
+      core_low = high + 1 + 8 * low;
+      core_high = 1023 + 8 * high;
+      case (seed.kind)
+        EDGE_CASE: begin
+          if (threshold == 0)
+            return 1'b0;
+          base = rounded > truncated && gen.range(0, 3) == 0 ? rounded : truncated;
+          rem_low = 40 * low - base > 1 ? 40 * low - base : 1;
+          rem_high = 40 * high - base;
+          if (rem_high < rem_low)
+            return 1'b0;
+          if (core_low < (((rem_low - 1) << s.shift) / threshold) + 1)
+            core_low = (((rem_low - 1) << s.shift) / threshold) + 1;
+          if (core_high > (rem_high << s.shift) / threshold)
+            core_high = (rem_high << s.shift) / threshold;
+          if (core_high < core_low)
+            return 1'b0;
+          seed.core = gen.range(core_low, core_high);
+          seed.annulus = base + ((seed.core * threshold + (1 << s.shift) - 1) >> s.shift);
+        end
+        NEAR_ZERO_CASE: begin
+          if (threshold == 0 || rounded == truncated || core_low * threshold > (1 << s.shift))
+            return 1'b0;
+          if (core_high > (1 << s.shift) / threshold)
+            core_high = (1 << s.shift) / threshold;
+          seed.core = gen.range(core_low, core_high);
+          seed.annulus = truncated + 1;
+        end
+        NEGATIVE_CASE: begin
+          if (threshold != 0 || rounded == truncated)
+            return 1'b0;
+          seed.core = gen.range(core_low, core_high);
+          seed.annulus = truncated;
+        end
+        default: ;
+      endcase
+      return seed.annulus >= 40 * low && seed.annulus <= 40 * high;
+    endfunction
+
+    function bit add(int h, int kind, int m, int core = 0, int annulus = 0);
+      pileup_seed seed;
+      seed = new();
+      seed.h = h;
+      seed.kind = kind;
+      seed.core = core;
+      seed.annulus = annulus;
+      if (kind != FIXED_CASE && !terms(seed, m))
+        return 1'b0;
+      if (!place(seed))
+        return 1'b0;
+      seeds.push_back(seed);
+      return 1'b1;
+    endfunction
+
+    // Other seeds of the event, in random bins
+    function void fill_seeds(int m, int total);
+      for (int attempt = 0; attempt < 40 && seeds.size() < total; attempt++) begin
+        int h;
+        h = gen.range(0, ETA_BINS - 1);
+        void'(add(h, s.threshold[h][0] == 0 ? NEGATIVE_CASE : EDGE_CASE, m));
+      end
+    endfunction
+
+    // A median for which bin h lands in p mod 32 class c, with room for the annulus
+    function int median_for(int h, int c);
+      int options [$];
+      for (int m = 8; m <= 247; m++)
+        if ((m * int'(s.area[h])) % 32 == c && (m * int'(s.area[h])) / 32 + 100 < 40 * high)
+          options.push_back(m);
+      return options.size() == 0 ? -1 : options[gen.range(0, options.size() - 1)];
+    endfunction
+
+    // count towers in [lowest, highest] that add up to total
+    function void spread(ref int values [$], input int total, int count, int lowest, int highest);
+      int left;
+      values.delete();
+      for (int i = 0; i < count; i++)
+        values.push_back(lowest);
+      left = total - count * lowest;
+      while (left > 0) begin
+        int i;
+        int step;
+        i = gen.range(0, count - 1);
+        if (values[i] < highest) begin
+          step = gen.range(1, highest - values[i]);
+          if (step > left)
+            step = left;
+          values[i] += step;
+          left -= step;
+        end
+      end
+    endfunction
+
+    // Windows of the planned seeds, then the towers outside them for median m.
+    // Returns null when no such event exists.
+    function tower_event build(int m);
+      tower_event ev;
+      bit in_window [ROWS][COLS];
+      int counts [HIST_BINS];
+      int values [$];
+      int annulus [$];
+      int background [$];
+      int positions [$];
+      int k;
+      int fraction;
+      int total;
+      int below;
+      int above;
+      int size;
+      int first;
+      int low_part;
+      int high_part;
+      bit found;
+      ev = gen.blank();
+      foreach (in_window[r, c])
+        in_window[r][c] = 1'b0;
+      foreach (seeds[i]) begin
+        int seed_et;
+        int seed_low;
+        int seed_high;
+        seed_low = seeds[i].core - 8 * high > high + 1 ? seeds[i].core - 8 * high : high + 1;
+        seed_high = seeds[i].core - 8 * low < 1023 ? seeds[i].core - 8 * low : 1023;
+        if (seed_high < seed_low)
+          return null;
+        seed_et = gen.range(seed_low, seed_high);
+        spread(values, seeds[i].core - seed_et, 8, low, high);
+        values.push_front(seed_et);
+        spread(annulus, seeds[i].annulus, 40, low, high);
+        for (int dr = -3; dr <= 3; dr++)
+          for (int dc = -3; dc <= 3; dc++) begin
+            in_window[seeds[i].row + dr][seeds[i].col + dc] = 1'b1;
+            if (dr == 0 && dc == 0)
+              ev.put(seeds[i].row, seeds[i].col, values.pop_front());
+            else if (dr >= -1 && dr <= 1 && dc >= -1 && dc <= 1)
+              ev.put(seeds[i].row + dr, seeds[i].col + dc, values.pop_back());
+            else
+              ev.put(seeds[i].row + dr, seeds[i].col + dc, annulus.pop_back());
+          end
+      end
+
+      // window histogram
+      foreach (counts[j])
+        counts[j] = 0;
+      total = ROWS * COLS;
+      foreach (in_window[r, c])
+        if (in_window[r][c])
+          counts[ev.get(r, c) > 31 ? 31 : ev.get(r, c)]++;
+        else
+          positions.push_back(COLS * r + c);
+      k = m / 8;
+      fraction = m % 8;
+      below = 0;
+      above = 0;
+      foreach (counts[j])
+        if (j < k)
+          below += counts[j];
+        else if (j > k)
+          above += counts[j];
+
+      // bin k holds size towers and bins 0 to k-1 hold low_part, with
+      // 2 low_part <= N < 2 (low_part + size) and the fraction
+      // floor(4 (N - 2 low_part) / size)
+      found = 1'b0;
+      first = (counts[k] > 1 ? counts[k] : 1) + gen.range(0, 40);
+      for (int attempt = 0; attempt < 2 && !found; attempt++) begin
+        for (size = first; size <= total && !found; size++)
+          for (int d = (fraction * size + 3) / 4; 4 * d < (fraction + 1) * size && !found; d++) begin
+            low_part = (total - d) / 2;
+            high_part = total - low_part - size;
+            if ((total - d) % 2 == 0 && low_part >= below && high_part >= above && size >= counts[k] &&
+                (k < 31 || high_part == 0) && (low_part == below || k > 0) &&
+                (high_part == above || k < high))
+              found = 1'b1;
+          end
+        first = counts[k] > 1 ? counts[k] : 1;
+      end
+      if (!found)
+        return null;
+      size--;
+
+      for (int i = below; i < low_part; i++)
+        background.push_back(gen.range(0, k - 1));
+      for (int i = counts[k]; i < size; i++)
+        background.push_back(k < 31 ? k : gen.range(31, high));
+      for (int i = above; i < high_part; i++)
+        background.push_back(gen.range(k + 1, high));
+      gen.shuffle(background);
+      foreach (positions[i])
+        ev.put(positions[i] / COLS, positions[i] % COLS, background[i]);
+      return ev;
+    endfunction
+
+    // Plans: phase 0 has seed threshold 40 and shift 4, phase 1 seed
+    // threshold 120 and shift 8
+    function int plan_count(int phase);
+      return phase == 0 ? 10 : 14;
+    endfunction
+
+    function bit plan(int phase, int number, ref int m);
+      int classes [3] = '{15, 16, 31};
+      int options [$];
+      int chosen;
+      int kind;
+      int c;
+      bit placed;
+      start(phase == 1 && number == 0 ? 31 : 0);
+      placed = 1'b1;
+      m = -1;
+      kind = EDGE_CASE;
+      c = -1;
+      chosen = -1;
+      if (phase == 0)
+        case (number)
+          0: begin
+            m = 20;
+            placed = add(6, FIXED_CASE, m, 45, 40);
+          end
+          1, 2, 3:
+            c = classes[number - 1];
+          4: begin
+            options = '{3, 11};
+            kind = NEGATIVE_CASE;
+            c = gen.range(16, 31);
+          end
+          default:
+            m = gen.range(8, 150);
+        endcase
+      else
+        case (number)
+          0: begin
+            m = 252;
+            placed = add(0, EDGE_CASE, m) && add(11, EDGE_CASE, m);
+          end
+          1: begin
+            m = 151;
+            placed = add(1, EDGE_CASE, m);
+          end
+          2: begin
+            m = 180;
+            placed = add(2, EDGE_CASE, m);
+          end
+          3: begin
+            m = 181;
+            placed = add(3, NEAR_ZERO_CASE, m);
+          end
+          4: begin
+            options = '{6, 12};
+            kind = NEAR_ZERO_CASE;
+            c = gen.range(16, 31);
+          end
+          5, 6, 7:
+            c = classes[number - 5];
+          8: begin
+            options = '{5, 13};
+            kind = NEGATIVE_CASE;
+            c = gen.range(16, 31);
+          end
+          default:
+            m = gen.range(8, 247);
+        endcase
+
+      // a median that puts one bin of the plan in class c
+      if (c >= 0) begin
+        if (options.size() == 0)
+          for (int h = 0; h < ETA_BINS; h++)
+            if (s.threshold[h][0] != 0 && s.area[h] % 2 == 1)
+              options.push_back(h);
+        gen.shuffle(options);
+        foreach (options[i])
+          if (chosen < 0) begin
+            m = median_for(options[i], c);
+            if (m >= 0 && add(options[i], kind, m))
+              chosen = options[i];
+          end
+        if (chosen < 0)
+          return 1'b0;
+      end
+      if (!placed)
+        return 1'b0;
+      fill_seeds(m, 8);
+      return 1'b1;
+    endfunction
+
+    // Coverage, counted on the candidates that leave the engine
+    int event_index = 0;
+    int candidates = 0;
+    int differing = 0;
+    int class_edges [32][2];
+    int case_hits [5][2];
+
+    function bit verdict(isolation_terms_t t, int pileup);
+      longint remainder;
+      remainder = longint'(t.annulus) - longint'(pileup);
+      return remainder < 0 || (remainder << t.shift) < longint'(t.core) * t.threshold;
+    endfunction
+
+    function bit compare_flips(isolation_terms_t t, longint remainder);
+      return remainder >= 1 && ((remainder << t.shift) < longint'(t.core) * t.threshold) !=
+                               (((remainder - 1) << t.shift) < longint'(t.core) * t.threshold);
+    endfunction
+
+    function void tally(event_t rows, isolation_model other);
+      cands_t own;
+      cands_t alternative;
+      int parity;
+      own = gen.model.evaluate(rows, s);
+      alternative = other.evaluate(rows, s);
+      parity = event_index % 2;
+      event_index++;
+      foreach (own[i])
+        if (own[i] != 0) begin
+          isolation_terms_t t;
+          bit sensitive;
+          int remainder;
+          int truncated;
+          int rounded;
+          t = gen.model.terms[i];
+          remainder = int'(t.remainder);
+          truncated = t.annulus - pileup_of(t.p, 1'b0);
+          rounded = t.annulus - pileup_of(t.p, 1'b1);
+          sensitive = verdict(t, t.pileup) != verdict(t, t.pileup + 1) ||
+                      (t.pileup > 0 && verdict(t, t.pileup) != verdict(t, t.pileup - 1));
+          candidates++;
+          if (own[i][25] != alternative[i][25])
+            differing++;
+          if (sensitive)
+            class_edges[t.p % 32][parity]++;
+          if (compare_flips(t, remainder) || compare_flips(t, remainder + 1))
+            case_hits[0][parity]++;
+          if (sensitive && remainder >= -1 && remainder <= 1)
+            case_hits[1][parity]++;
+          if (rounded < 0 && truncated >= 0 && own[i][25] != alternative[i][25])
+            case_hits[2][parity]++;
+          if (sensitive && t.p >= 32752 && t.p <= 32767 && t.p % 32 >= 16)
+            case_hits[3][parity]++;
+          if (sensitive && t.median == 252 && t.area == 255)
+            case_hits[4][parity]++;
+        end
+    endfunction
+  endclass
+
   task automatic send_event(tower_event ev);
     for (int r = 0; r < ROWS; r++) begin
       stream_row = r;
@@ -1789,6 +2248,101 @@ module isolation_engine_tb;
     join
   endtask
 
+  // Pileup rule at the classes p mod 32 of 15, 16 and 31, on the pass edge,
+  // near zero, past the annulus, across the carry into pileup bit 10 and at
+  // the largest median and area, each in events of both parities. Every plan
+  // is sent twice, in the order a b b a, so that it falls on both parities.
+  task automatic run_pileup_rounding();
+    pileup_events plans;
+    isolation_model other;
+    string case_names [5] = '{"on the edge", "near zero", "negative only when rounded",
+                              "carry into pileup bit 10", "m 252 and area 255"};
+    int required [3] = '{15, 16, 31};
+    string line;
+    int edge_classes;
+    plans = new(gen);
+    other = new();
+    other.rounding = !PILEUP_ROUNDING_RULE;
+    start_up();
+    for (int phase = 0; phase < 2; phase++) begin
+      int order [$];
+      wait_outputs();
+      plans.s = plans.settings(phase);
+      load(plans.s);
+      wait_settled();
+      for (int i = 0; i < plans.plan_count(phase); i += 2)
+        if (i + 1 < plans.plan_count(phase))
+          order = {order, i, i + 1, i + 1, i};
+        else
+          order = {order, i, i};
+      foreach (order[i]) begin
+        tower_event ev;
+        int m;
+        ev = null;
+        for (int attempt = 0; attempt < 20 && ev == null; attempt++)
+          if (plans.plan(phase, order[i], m))
+            ev = plans.build(m);
+        if (ev == null) begin
+          fail($sformatf("bench: plan %0d of phase %0d cannot be built", order[i], phase));
+          continue;
+        end
+
+        // the towers must give what was planned
+        void'(gen.model.evaluate(ev.rows, plans.s));
+        if (int'(gen.model.median) != m || gen.model.seed_count != plans.seeds.size())
+          fail($sformatf("bench: plan %0d of phase %0d gives median %0d and %0d seeds, planned %0d and %0d",
+                         order[i], phase, gen.model.median, gen.model.seed_count, m, plans.seeds.size()));
+        foreach (plans.seeds[j]) begin
+          bit seen;
+          seen = 1'b0;
+          foreach (gen.model.cands[n])
+            if (gen.model.cands[n] != 0 && int'(gen.model.cands[n][19:14]) == plans.seeds[j].row &&
+                int'(gen.model.cands[n][24:20]) == plans.seeds[j].col &&
+                gen.model.terms[n].core == plans.seeds[j].core &&
+                gen.model.terms[n].annulus == plans.seeds[j].annulus)
+              seen = 1'b1;
+          if (!seen)
+            fail($sformatf("bench: plan %0d of phase %0d misses its seed at row %0d column %0d", order[i], phase,
+                           plans.seeds[j].row, plans.seeds[j].col));
+        end
+        plans.tally(ev.rows, other);
+        send_event(ev);
+      end
+    end
+
+    // coverage, then every case must have been hit in both parities
+    edge_classes = 0;
+    foreach (plans.class_edges[c])
+      if (plans.class_edges[c][0] + plans.class_edges[c][1] > 0)
+        edge_classes++;
+    line = "";
+    foreach (required[i]) begin
+      if (i > 0)
+        line = {line, ", "};
+      line = {line, $sformatf("%0d+%0d", plans.class_edges[required[i]][0], plans.class_edges[required[i]][1])};
+    end
+    $display("pileup_rounding coverage (even+odd events): p mod 32 of 15, 16, 31 on the edge %s; %0d of 32 classes on the edge",
+             line, edge_classes);
+    line = "";
+    foreach (case_names[k]) begin
+      if (k > 0)
+        line = {line, ", "};
+      line = {line, $sformatf("%s %0d+%0d", case_names[k], plans.case_hits[k][0], plans.case_hits[k][1])};
+    end
+    $display("pileup_rounding coverage (even+odd events): %s; %0d of %0d verdicts differ between the rules", line,
+             plans.differing, plans.candidates);
+    for (int parity = 0; parity < 2; parity++) begin
+      foreach (required[i])
+        if (plans.class_edges[required[i]][parity] == 0)
+          fail($sformatf("pileup_rounding: p mod 32 = %0d not hit on the edge in parity %0d", required[i], parity));
+      foreach (case_names[k])
+        if (plans.case_hits[k][parity] == 0)
+          fail($sformatf("pileup_rounding: case %s not hit in parity %0d", case_names[k], parity));
+    end
+    if (plans.differing == 0)
+      fail("pileup_rounding: no verdict differs between the rules");
+  endtask
+
   // Main
   initial begin
     int misses;
@@ -1800,6 +2354,7 @@ module isolation_engine_tb;
     versions.push_back(zero_settings);
     version_images.push_back('0);
     current = '{0};
+    $display("pileup rule: %s", pileup_rule_name(PILEUP_ROUNDING_RULE));
 
     misses = check_examples();
     if (misses != 0)
@@ -1845,6 +2400,10 @@ module isolation_engine_tb;
       "random": begin
         watchdog_us = 500.0;
         run_random();
+      end
+      "pileup_rounding": begin
+        watchdog_us = 400.0;
+        run_pileup_rounding();
       end
       default:
         fail($sformatf("unknown run %s", test_name));
