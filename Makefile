@@ -194,24 +194,32 @@ clean:
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: handoff
-handoff: final eco
+# $(call handoff_views,BUILD_DIR)
+define handoff_views
 	@mkdir -p $(LOG_DIR)
 	for revision in base eco; do \
 	  layout=$$([ $$revision = base ] && echo final || echo eco); \
-	  out=$(HANDOFF_DIR)/$$revision; mkdir -p $$out; \
-	  cp $(PNR_DIR)/$$layout.gds $$out/$(TOP).gds; \
-	  cp $(PNR_DIR)/$$layout.v $$out/$(TOP).v; \
-	  cp $(PNR_DIR)/$${layout}_power.v $$out/$(TOP)_power.v; \
+	  out=$(1)/handoff/$$revision; mkdir -p $$out; \
+	  cp $(1)/pnr/$$layout.gds $$out/$(TOP).gds; \
+	  cp $(1)/pnr/$$layout.v $$out/$(TOP).v; \
+	  cp $(1)/pnr/$${layout}_power.v $$out/$(TOP)_power.v; \
 	  cp constraints/func.sdc $$out/$(TOP)_func.sdc; \
 	  cp constraints/shift.sdc $$out/$(TOP)_shift.sdc; \
 	  for corner in $(HANDOFF_CORNERS) ""; do \
-	    log=$(LOG_DIR)/handoff_$${revision}_$${corner:-lef}.log; \
-	    HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $$log 2>&1 || \
+	    log=$(LOG_DIR)/handoff_$$(basename $(1))_$${revision}_$${corner:-lef}.log; \
+	    BUILD=$(1) HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $$log 2>&1 || \
 	      { tail -20 $$log; exit 1; }; \
 	  done; \
 	done
-	ls -lR $(HANDOFF_DIR)
+	ls -lR $(1)/handoff
+endef
+
+.PHONY: handoff handoff-1.0 handoff-1.1
+handoff: handoff-1.1
+handoff-1.0: final eco
+	$(call handoff_views,$(BUILD))
+handoff-1.1: final-1.1 eco-1.1
+	$(call handoff_views,$(R11_DIR))
 
 # Continuous integration
 # Sign-off's function checks on the RTL and bench, the flow at full size
@@ -221,7 +229,7 @@ handoff: final eco
 SIGNOFF_RUN := signoff run signoff/$(TOP).toml
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
-ci: final eco
+ci: final eco release-1.1
 	$(SIGNOFF_RUN) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
 	$(SIGNOFF_RUN) --early $(PNR_DIR)/6_place.def --out $(BUILD)/signoff/ci_early
 	$(PNR) scripts/check_floorplan.tcl
@@ -236,16 +244,47 @@ ci: final eco
 	$(EQUIV) $(PNR_DIR)/eco.v scan
 	$(MAKE) --no-print-directory check-scan check-xprop CHECK_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(PNR_DIR)/eco.v
+	$(MAKE) --no-print-directory ci-1.1
+
+# Release 1.1 in CI
+# The ECO stages of both revisions and the two equivalence proofs run side
+# by side, then sign-off's function checks on the 1.1 RTL and bench, the
+# mutants of the rounding, our slack and router checks and the scan shift.
+.PHONY: ci-1.1
+ci-1.1: check-release-1.0 synth-1.1 $(R11_PATCH)
+	$(MAKE) --no-print-directory -j 2 final-1.1 eco-1.1
+	BUILD=$(R11_DIR) DESIGN=$(R11_DIR)/design.json $(EQUIV) $(R11_PNR_DIR)/final.v scan > $(LOG_DIR)/r11_equiv_final.log 2>&1 & \
+	final=$$!; \
+	BUILD=$(R11_DIR) DESIGN=$(R11_DIR)/design.json $(EQUIV) $(R11_PNR_DIR)/eco.v scan > $(LOG_DIR)/r11_equiv_eco.log 2>&1 & \
+	eco=$$!; \
+	status=0; \
+	wait $$final || { status=1; tail -5 $(LOG_DIR)/r11_equiv_final.log; }; \
+	wait $$eco || { status=1; tail -5 $(LOG_DIR)/r11_equiv_eco.log; }; \
+	grep -h "Verdict" $(LOG_DIR)/r11_equiv_final.log $(LOG_DIR)/r11_equiv_eco.log; \
+	exit $$status
+	$(SIGNOFF_R11_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_function_1_1
+	scripts/check_pileup_mutants.sh
+	scripts/check_slack.py $(R11_PNR_DIR)/reports/final_timing.rpt $(R11_PNR_DIR)/reports/eco_timing.rpt
+	scripts/check_route.py $(R11_PNR_DIR)/reports/final_route_drc.rpt
+	scripts/check_route.py $(R11_PNR_DIR)/reports/eco_route_drc.rpt
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(R11_PNR_DIR)/final.v CHECK_DIR=$(BUILD)/checks/base_1_1
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(R11_PNR_DIR)/eco.v CHECK_DIR=$(BUILD)/checks/eco_1_1
 
 # Sign-off
 # The whole sign-off run on each revision's layout, then our own checks on
 # it. All of them run, and the target fails if any fails. A release is
-# judged with SIGNOFF_FLAGS=--release.
+# judged with SIGNOFF_FLAGS=--release. The current release is 1.1: its
+# target also checks that the 1.0 layouts, which it starts from, are those
+# of the 1.0 release. signoff-1.0 judges the 1.0 layouts again.
 SIGNOFF_ECO_RUN := signoff run signoff/$(TOP)_eco.toml
+SIGNOFF_R11_RUN := signoff run signoff/$(TOP)_1_1.toml
+SIGNOFF_R11_ECO_RUN := signoff run signoff/$(TOP)_eco_1_1.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: final eco
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff: signoff-1.1
+
+signoff-1.0: final eco
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(PNR_DIR)/final.v CLOCK_DB=$(PNR_DIR)/final.odb || status=1; \
@@ -253,6 +292,40 @@ signoff: final eco
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(PNR_DIR)/eco.v CLOCK_DB=$(PNR_DIR)/eco.odb \
 	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco/parasitics EM_DB=$(PNR_DIR)/eco.odb \
 	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco/ir CHECK_DIR=$(BUILD)/checks/eco || status=1; \
+	exit $$status
+
+signoff-1.1: release-1.1
+	@status=0; \
+	$(MAKE) --no-print-directory check-release-1.0 || status=1; \
+	$(SIGNOFF_R11_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R11_PNR_DIR)/final.v CLOCK_DB=$(R11_PNR_DIR)/final.odb \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_1_1/parasitics EM_DB=$(R11_PNR_DIR)/final.odb \
+	  EM_DIR=$(BUILD)/signoff/$(TOP)_1_1/ir XPROP_RTL_DIR=$(R11_DIR)/rtl CHECK_DIR=$(BUILD)/checks/base_1_1 || status=1; \
+	$(SIGNOFF_R11_ECO_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R11_PNR_DIR)/eco.v CLOCK_DB=$(R11_PNR_DIR)/eco.odb \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1_1/parasitics EM_DB=$(R11_PNR_DIR)/eco.odb \
+	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco_1_1/ir XPROP_RTL_DIR=$(R11_DIR)/rtl CHECK_DIR=$(BUILD)/checks/eco_1_1 || status=1; \
+	exit $$status
+
+# Release 1.0 layouts
+# The DEFs of the 1.0 release runs R5 and E3. Every build of release 1.1
+# starts from these layouts, so they must come out byte for byte.
+RELEASE_1_0_DEFS := \
+  final.def:dc03c3275067c3dd52c5161b99f080f0cc11aed2ed49b80efffb1d7200b45212 \
+  eco.def:e6503ac4d95797c1b9535477151c96379083c5d6e37181222a0488560feed4f5
+
+.PHONY: check-release-1.0
+check-release-1.0: final eco
+	@status=0; \
+	for entry in $(RELEASE_1_0_DEFS); do \
+	  file=$(PNR_DIR)/$${entry%%:*}; \
+	  built=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$built" = "$${entry#*:}" ]; then \
+	    echo "PASS release 1.0 $$file"; \
+	  else \
+	    echo "FAIL release 1.0 $$file: sha256 $$built"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # Our own checks

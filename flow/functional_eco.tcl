@@ -280,6 +280,43 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   detailed_route -output_drc $report_dir/${layout}_route_drc.rpt -verbose 1
 }
 
+# Last setup misses
+# The repair above judges its own extraction, which read the pileup paths
+# up to 0.1 ns better than the scaled extraction of the reports below. On
+# that extraction the new cells are sized once more where a setup miss is
+# left, and the nets that change are routed again.
+set extraction_ratio 0.97
+proc read_report_parasitics {spef} {
+  global corners rcx_rules spef_capacitance_scale extraction_ratio
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach corner $corners {
+    set scaled [file rootname $spef]_$corner.spef
+    scale_spef_capacitance $spef $scaled [expr {$spef_capacitance_scale($corner) * $extraction_ratio}]
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+}
+
+set last_rounds 3
+for {set round 1} {$round <= $last_rounds} {incr round} {
+  read_report_parasitics $pnr_dir/$layout.spef
+  puts "setup slack on the reports' extraction, round $round: [format %.3f [worst_slack -max]]"
+  if {[worst_slack -max] >= 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.03 -skip_cell_moves
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/${layout}_route_drc.rpt -verbose 1
+  if {[check_antennas -report_file $report_dir/${layout}_antennas.rpt] > 0} {
+    repair_antennas $antenna_diode_cell
+    detailed_placement
+    detailed_route -output_drc $report_dir/${layout}_route_drc.rpt -verbose 1
+  }
+}
+
 set violations 0
 set file [open $report_dir/${layout}_route_drc.rpt]
 foreach line [split [read $file] \n] {
@@ -314,16 +351,7 @@ write_verilog -remove_cells $fill_cells $pnr_dir/$layout.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $pnr_dir/${layout}_power.v
 
 # Timing on extracted parasitics, as the 1.0 stages report it
-set extraction_ratio 0.97
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $pnr_dir/$layout.spef
-foreach corner $corners {
-  set spef $pnr_dir/${layout}_$corner.spef
-  scale_spef_capacitance $pnr_dir/$layout.spef $spef \
-    [expr {$spef_capacitance_scale($corner) * $extraction_ratio}]
-  read_spef -corner $corner $spef
-  file delete $spef
-}
+read_report_parasitics $pnr_dir/$layout.spef
 
 set report $report_dir/${layout}_timing.rpt
 report_wns -digits 3 > $report
