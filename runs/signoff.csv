@@ -13,6 +13,20 @@ isolation_engine,setup_slack_ns,0.172188
 isolation_engine,synth_cells,118400
 isolation_engine,timed_endpoints,134614
 isolation_engine,wire_length_um,1.0152e+07
+isolation_engine_1_1,bench_cycles_per_event,48
+isolation_engine_1_1,cell_area_um2,2.60526e+06
+isolation_engine_1_1,core_area_um2,4.25909e+06
+isolation_engine_1_1,die_area_um2,4.60966e+06
+isolation_engine_1_1,excepted_endpoints,9720
+isolation_engine_1_1,exceptions,18
+isolation_engine_1_1,hold_slack_ns,0.043688
+isolation_engine_1_1,max_delays_ns,6.25
+isolation_engine_1_1,period_ns,6.25
+isolation_engine_1_1,power_mw,135.083
+isolation_engine_1_1,setup_slack_ns,0.077843
+isolation_engine_1_1,synth_cells,118452
+isolation_engine_1_1,timed_endpoints,134614
+isolation_engine_1_1,wire_length_um,1.01823e+07
 isolation_engine_eco,bench_cycles_per_event,48
 isolation_engine_eco,cell_area_um2,2.60029e+06
 isolation_engine_eco,core_area_um2,4.25909e+06
@@ -27,3 +41,17 @@ isolation_engine_eco,setup_slack_ns,0.171214
 isolation_engine_eco,synth_cells,118400
 isolation_engine_eco,timed_endpoints,134614
 isolation_engine_eco,wire_length_um,1.02324e+07
+isolation_engine_eco_1_1,bench_cycles_per_event,48
+isolation_engine_eco_1_1,cell_area_um2,2.60948e+06
+isolation_engine_eco_1_1,core_area_um2,4.25909e+06
+isolation_engine_eco_1_1,die_area_um2,4.60966e+06
+isolation_engine_eco_1_1,excepted_endpoints,9720
+isolation_engine_eco_1_1,exceptions,18
+isolation_engine_eco_1_1,hold_slack_ns,0.043685
+isolation_engine_eco_1_1,max_delays_ns,6.25
+isolation_engine_eco_1_1,period_ns,6.25
+isolation_engine_eco_1_1,power_mw,135.128
+isolation_engine_eco_1_1,setup_slack_ns,0.069685
+isolation_engine_eco_1_1,synth_cells,118452
+isolation_engine_eco_1_1,timed_endpoints,134614
+isolation_engine_eco_1_1,wire_length_um,1.02663e+07
