@@ -414,6 +414,11 @@ check-handoff:
 	done; \
 	exit $$status
 
+# The views of release 1.1, checked the same way in its own build folder
+.PHONY: check-handoff-1.1
+check-handoff-1.1:
+	$(MAKE) --no-print-directory check-handoff BUILD=$(R11_DIR)
+
 # Fanout trees
 # Every net of over 64 sinks with its buffers, depth and sink arrivals, at
 # slow and fast in both modes, and under the flow's constraints, which leave
