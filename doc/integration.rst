@@ -12,8 +12,10 @@ delivered and the chip takes the one that matches its floorplan.
 Views
 -----
 
-``make handoff`` writes both revisions under ``build/handoff/base`` and
-``build/handoff/eco``:
+``make handoff-1.0`` writes both revisions of release 1.0 under
+``build/handoff/base`` and ``build/handoff/eco``, and ``make handoff`` those
+of release 1.1 under ``build/r11/handoff`` (section Release 1.1). Each
+holds:
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +154,51 @@ north edge from x 2,037 to 2,470 um: the southmost pin of the east edge
 which now drives a new buffer beside the new pin, and repair buffers the net
 between them. Every base cell stays where it was, and the clock tree keeps
 its cells, sizes and nets.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule inside the block: the isolation test subtracts
+the pileup rounded to nearest instead of truncated (specification, section
+Isolation), so the isolated bit (bit 25 of a candidate) can differ from
+release 1.0 where bit 4 of ``m * area[h]`` is set. Nothing changes at the
+pins. Both revisions take the change by the same functional ECO on their
+1.0 layouts, and both are delivered as before, because the moved bus still
+awaits the link team's approval. ``make handoff`` writes the 1.1 views
+under ``build/r11/handoff/base`` and ``build/r11/handoff/eco``, and
+``make handoff-1.0`` the 1.0 views as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against 1.0
+   * - Pin order, LEF pins
+     - Byte for byte the same in both revisions
+   * - LEF obstructions
+     - Some obstruction rectangles in the lanes change shape, from the
+       patch's wiring (13,485 against 13,489 in the base)
+   * - Clock tree and latencies
+     - Unchanged: no clock cell was added, moved or resized, and the
+       latency table above holds
+   * - Timing models
+     - Of 1,872 tables in each model, the base's differ only in the
+       minimum period of ``clk``; the ECO revision's also in the
+       clock-to-output of six ``cand_data`` bits, by at most 2.6 ps at slow
+   * - GDS, netlists, SPEF
+     - The patch's cells and wires in the six lanes
+   * - SDC
+     - Unchanged
+
+The minimum period of ``clk`` in the models rose from 6.166 to 6.286 ns at
+slow (base) and from 6.167 to 6.272 ns (ECO revision), and at fast from
+2.509 to 2.620 and 2.629 ns. It comes from the worst register path inside
+the block, now a pileup path, timed with the views' parasitics, whose
+capacitance is the flow's extraction scaled by 1.12. That timing is the
+most pessimistic of the three that we have of these paths: sign-off gives
+them +0.078 ns (base) and +0.070 ns (ECO) of setup slack at 6.25 ns. A chip
+timing run that checks the models' minimum period will therefore flag
+``clk`` at slow, and should take the block's sign-off for its inside paths.
 
 Resets
 ------

@@ -137,6 +137,27 @@ follows the table.
      - 0
      - n/a
 
+   * - R6
+     - ``94d3ce2``
+     - Release 1.1 base, functional ECO on R5's layout, release sign-off
+       (DRC main rules), clean clone
+     - +0.078
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.61
+   * - E5
+     - ``94d3ce2``
+     - Release 1.1 ECO revision, functional ECO on E3's layout, release
+       sign-off (DRC main rules), clean clone
+     - +0.070
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.61
+
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's
 DRC count. The picture ``final.png`` is the base layout of R4, and
@@ -153,3 +174,4 @@ Records
 * :doc:`e1_eco_revision`
 * :doc:`r4_e2_reset_tree`
 * :doc:`r5_e3_release`
+* :doc:`r6_e5_release_1_1`

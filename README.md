@@ -7,13 +7,78 @@ isolated each one is after subtracting the event's median pileup density, and
 sends the eight highest-ET candidates to the output serializer. It is one flat
 hard block, `isolation_engine`, in IHP SG13G2 with twelve 64 x 64 SRAMs and
 about 118,000 cells, and it has a second revision by ECO that moves the
-candidate pins to the north edge.
+candidate pins to the north edge. Release 1.1 rounds the pileup correction
+to nearest, by a functional ECO on both routed revisions.
 
 ![Routed layout](runs/final.png)
 
 The picture is the routed base layout of run R4 (commit `9cc8d9e`): the SRAM
 pairs on the west, the ingest column with the keep-out, the six lanes and the
 output strip on the east edge.
+
+## Release 1.1
+
+Release 1.1 rounds the pileup to nearest in the isolation test
+(specification, section Isolation) and delivers both revisions again,
+**signed off**. The change reached the routed 1.0 layouts by a functional
+ECO, `flow/functional_eco.tcl`: a rounding bit and an incrementer in front
+of each of the twelve pileup registers, built around the existing
+multipliers. Its figures are those of runs R6 (base) and E5 (ECO revision)
+at commit `94d3ce2`: a clean clone with an empty build folder, built by
+`make` (15 min) and judged by `make signoff SIGNOFF_FLAGS=--release`
+(51 min), which gave SIGNOFF PASS under the release bars on both 1.1
+layouts (31 checks each, the frozen check against the 1.0 layout among
+them), with `signoff/pending` empty. The same target first checked that the
+1.0 layouts came out byte for byte as released, and our own checks passed
+on both 1.1 layouts. `make handoff` and `make check-handoff BUILD=build/r11`
+(58 items) followed (run record "R6 and E5: release 1.1").
+
+| Target | Specification | Base (R6) | ECO revision (E5) |
+| --- | --- | --- | --- |
+| Setup at slow, both modes | 6.25 ns, 190 ps uncertainty, 5% OCV | +0.078 ns (func), +3.61 ns (shift) | +0.070 ns (func), +3.61 ns (shift) |
+| Pileup paths, setup at slow | as above | +0.078 ns (1.0: +0.547 ns) | +0.070 ns (1.0: +0.547 ns) |
+| Hold at every corner | 50 ps uncertainty | +0.044 ns at fast | +0.044 ns at fast |
+| Functional ECO size | at most 3% of instances added, removed or resized | 803 added (0.56%), none removed, resized or moved | 943 added (0.66%), none removed, resized or moved |
+| Clock tree | no clock cell touched | unchanged (frozen check); insertion 2.15 ns, skew 0.35 ns at slow | the same |
+| Exceptions | no new multicycle or false path | 18, as in 1.0 | 18, as in 1.0 |
+| Static IR drop | 2% per rail | 0.087% (1.05 mV) | 0.087% (1.05 mV) |
+| Power on the workload | | 135.08 mW (1.0: 135.07) | 135.13 mW (1.0: 135.11) |
+| Wire length | | 10.18 m (1.0: 10.15) | 10.27 m (1.0: 10.23) |
+
+Closed in this release:
+
+- The rule in the specification, with a worked example where the two
+  releases differ, and in the interface document's candidate format.
+- The model gives both rules. The new bench run `pileup_rounding` hits
+  `p mod 32` of 15, 16 and 31 at the pass edge and near zero, a remainder
+  that only the rounding makes negative, the carry into the top pileup bit,
+  the largest median with the largest area, and both parities. All eleven
+  runs pass on the 1.1 RTL and on both 1.1 netlists (sign-off's gate-level
+  runs), and the six mutants of the rounding, truncation among them, are
+  caught (`scripts/check_pileup_mutants.sh`).
+- Equivalence of both 1.1 netlists with the 1.1 RTL, by our proof in CI and
+  by sign-off's equivalence and RTL checks.
+- Release 1.0 still rebuilds from `rtl/` byte for byte: the RTL change is
+  the patch `eco/pileup_rounding.patch`, applied to a copy in
+  `build/r11/rtl`, and `make check-release-1.0` compares both 1.0 DEFs with
+  the release record's hashes. `make signoff-1.0` and `make handoff-1.0`
+  judge and deliver 1.0 again.
+- A review of the change by a fresh reader (design review, section Release
+  1.1 review).
+
+Open, or measured only in part:
+
+- The pileup paths are now the block's worst setup paths. Their margin is
+  +0.078 and +0.070 ns in sign-off, and 0.002 and 0.015 ns in the flow's
+  own timing, which reads them about 0.07 ns worse.
+- The timing models' minimum period of `clk` rose to 6.286 ns at slow (base)
+  and 6.272 ns (ECO revision), above the 6.25 ns period, because the views
+  are timed with the most pessimistic of our extractions (integration
+  notes, section Release 1.1). A chip timing run that checks it will flag
+  `clk`.
+- Events reach a median of 252 at most, so the largest pileup that the bench
+  can drive is 2,008, not the register's 2,032.
+- Everything listed as open under Release 1.0 below holds for 1.1 too.
 
 ## Release 1.0
 
@@ -92,7 +157,8 @@ Open, or measured only in part:
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
-| `flow/` | One Tcl script per layout stage, with `settings.tcl`, the ECO and the hand-off views |
+| `flow/` | One Tcl script per layout stage, with `settings.tcl`, the ECO, the functional ECO of release 1.1 and the hand-off views |
+| `eco/` | Release 1.1: the RTL change as a patch, and the gate modules of the functional ECO with their constraints |
 | `scripts/` | Our own checks: floorplan, flow, slack, scan, clock tree, current density, hand-off views, and the fanout tree report |
 | `signoff/` | Sign-off configurations of both revisions, the locked limits and the open items |
 | `doc/` | Specification, interface, integration notes, design review, verification |
@@ -110,12 +176,12 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make` | Synthesis, every layout stage of the base revision and the ECO, each redone when the content of its inputs changes |
-| `make sim` | The testbench's runs in Verilator |
-| `make ci` | The test command: what CI runs on every landing (28 minutes from a clean clone of `4836c22` on this machine) |
-| `make signoff` | The whole sign-off run of each revision, then our own checks on it. `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions |
-| `make check-handoff` | The hand-off views against the layouts and the block's own timing at each corner |
+| `make` | Synthesis, every layout stage of the base revision and the ECO, and the functional ECO of release 1.1 on both, each redone when the content of its inputs changes |
+| `make sim`, `make sim-1.1` | The testbench's runs in Verilator on the 1.0 and the 1.1 RTL |
+| `make ci` | The test command: what CI runs on every landing (36 minutes from a clean clone of `94d3ce2` on this machine, beside a release run) |
+| `make signoff` | Release 1.1: the 1.0 layouts against their release hashes, then the whole sign-off run of each 1.1 revision and our own checks on it. `SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.0` judges the 1.0 layouts |
+| `make handoff`, `make handoff-1.0` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions of release 1.1 (`build/r11/handoff`) or 1.0 (`build/handoff`) |
+| `make check-handoff` | The 1.0 views against the layouts and the block's own timing at each corner; `make check-handoff-1.1` the 1.1 views |
 | `make report-trees` | Every net over 64 sinks with its buffers, depth and sink arrivals (`runs/r4_fanout_trees.csv`) |
 
 Open items stand in `signoff/pending`, each with its figure and reason.
