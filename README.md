@@ -94,6 +94,11 @@ at `9cc8d9e`, and every figure agrees with the recorded rows of
 `runs/signoff.csv` (run record "R5 and E3: release 1.0"). Later commits
 change only documents, records and the excerpt script of the records.
 
+Release 1.0 still builds from this checkout: `make final eco` rebuilds its
+two layouts from `rtl/` byte for byte (`make check-release-1.0` compares
+their DEFs with the hashes of R5 and E3), `make signoff-1.0` judges them
+again and `make handoff-1.0` writes their views.
+
 The RTL is frozen at commit `9f4260b`, the last change to `rtl/`, as the
 specification's section RTL freeze records with the outline that 62%
 starting utilization gives (a die of 2,530 x 1,822 um).
