@@ -183,7 +183,7 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 | --- | --- |
 | `make` | Synthesis, every layout stage of the base revision and the ECO, and the functional ECO of release 1.1 on both, each redone when the content of its inputs changes |
 | `make sim`, `make sim-1.1` | The testbench's runs in Verilator on the 1.0 and the 1.1 RTL |
-| `make ci` | The test command: what CI runs on every landing (36 minutes from a clean clone of `94d3ce2` on this machine, beside a release run) |
+| `make ci` | The test command: what CI runs on every landing (27 minutes from a clean clone of `d8eb09b` with an empty home folder on this machine, beside a DRC run) |
 | `make signoff` | Release 1.1: the 1.0 layouts against their release hashes, then the whole sign-off run of each 1.1 revision and our own checks on it. `SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.0` judges the 1.0 layouts |
 | `make handoff`, `make handoff-1.0` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions of release 1.1 (`build/r11/handoff`) or 1.0 (`build/handoff`) |
 | `make check-handoff` | The 1.0 views against the layouts and the block's own timing at each corner; `make check-handoff-1.1` the 1.1 views |
