@@ -210,7 +210,10 @@ rounding bit joins its carry late.
 Sign-off's frozen check passed on both: ports, clock tree (no clock cell
 added, moved or resized), placement (no 1.0 cell moved or removed), pins,
 pin order and outline. Its mutant draw on the 1.1 RTL caught 27 of 30 and 16
-of 20 in control logic, as on 1.0. Our own checks passed on both 1.1
+of 20 in control logic, as on 1.0. Coverage reached 100% of lines and 99.2%
+of branches; the two branches left uncovered are in ``register_ring`` (the
+saturated status count) and ``reset_sync`` (the test-mode bypass), and the
+changed statement of ``isolation_lane`` is covered. Our own checks passed on both 1.1
 layouts: scan shift through all 18 chains (1,278 or 1,279 flops on
 ``clk``, 1,215 on ``ring_clk``), four-state outputs known after the resets
 in the 1.1 RTL and netlist, clock insertion, skew and SRAM clock lead at
