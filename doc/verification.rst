@@ -384,7 +384,8 @@ script above. The whole sign-off runs R6 and E5 then ran the bench with
 synthesized and both routed 1.1 netlists (22 of 22 items each), with
 coverage of 100% of lines and 99.2% of branches and the mutant draw below.
 CI ran sign-off's bench, coverage and mutation checks on the 1.0 RTL with
-the same eleven runs, and they passed.
+the same eleven runs, and they passed, as did sign-off's gate-level check
+on both 1.0 routed netlists with the 1.0 rule.
 
 Results
 -------

@@ -213,7 +213,10 @@ pin order and outline. Its mutant draw on the 1.1 RTL caught 27 of 30 and 16
 of 20 in control logic, as on 1.0. Coverage reached 100% of lines and 99.2%
 of branches; the two branches left uncovered are in ``register_ring`` (the
 saturated status count) and ``reset_sync`` (the test-mode bypass), and the
-changed statement of ``isolation_lane`` is covered. Our own checks passed on both 1.1
+changed statement of ``isolation_lane`` is covered. The 1.0 netlists are
+still judged by the 1.0 rule: sign-off's gate-level check alone, on the R5
+and E3 layouts with the eleven runs and the model's 1.0 rule, passed 22 of
+22 items on each. Our own checks passed on both 1.1
 layouts: scan shift through all 18 chains (1,278 or 1,279 flops on
 ``clk``, 1,215 on ``ring_clk``), four-state outputs known after the resets
 in the 1.1 RTL and netlist, clock insertion, skew and SRAM clock lead at
