@@ -158,6 +158,25 @@ follows the table.
      - 0
      - 2.61
 
+   * - R7
+     - ``94d3ce2`` (R6's layout)
+     - Release 1.1 base, DRC with the extra rules only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - E6
+     - ``642f655`` (E5's layout)
+     - Release 1.1 ECO revision, DRC with the extra rules only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's
 DRC count. The picture ``final.png`` is the base layout of R4, and

@@ -235,11 +235,19 @@ the ECO revision also in the clock-to-output of six ``cand_data`` bits, by
 timed with the flow's extraction scaled by 1.12, the most pessimistic of
 our timings, and it stays open (integration notes, section Release 1.1).
 
+DRC extra rules
+---------------
+
+The release runs leave out the DRC deck's extra rules, as for 1.0. They ran
+afterwards in sign-off's DRC check alone on the same layouts in the clone:
+run R7 on R6's layout, 862 rules with no marker in 75 minutes, and run E6
+on E5's layout, 862 rules with no marker in 61 minutes. Two such runs side
+by side do not fit the machine's memory, so a first E6 beside R7 was
+stopped after 12 minutes. Density was not checked, as for 1.0.
+
 Not done
 --------
 
-- The DRC deck's extra rules were not run on the 1.1 layouts; the release
-  runs leave them out, as for 1.0.
 - The views' parasitics were not brought in line with sign-off's, so the
   models' minimum period of ``clk`` stays above the period.
 - No layout picture of 1.1 was committed: at the scale of ``final.png`` the

@@ -31,7 +31,9 @@ layouts (31 checks each, the frozen check against the 1.0 layout among
 them), with `signoff/pending` empty. The same target first checked that the
 1.0 layouts came out byte for byte as released, and our own checks passed
 on both 1.1 layouts. `make handoff` and `make check-handoff BUILD=build/r11`
-(58 items) followed (run record "R6 and E5: release 1.1").
+(58 items) followed (run record "R6 and E5: release 1.1"). Later commits
+add the target `check-handoff-1.1` and change only documents and records;
+CI passed on a clean clone of `d8eb09b`.
 
 | Target | Specification | Base (R6) | ECO revision (E5) |
 | --- | --- | --- | --- |
@@ -65,6 +67,8 @@ Closed in this release:
   judge and deliver 1.0 again.
 - A review of the change by a fresh reader (design review, section Release
   1.1 review).
+- The DRC deck's extra rules, which a release leaves out, on both 1.1
+  layouts (runs R7 and E6, 862 rules, no marker).
 
 Open, or measured only in part:
 
