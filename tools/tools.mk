@@ -40,3 +40,14 @@ SIM4_GATES = poppy sim -nospecify
 # Cell and SRAM models are read as trusted files.
 LINT_RTL = gatesyn lint --rules chip --portable --top $(TOP) $(addprefix --ours ,$(MODELS))
 LINT_SIM = verilator --lint-only -DFUNCTIONAL --top-module $(TOP)
+
+# The release 1.2 timing ECO, at a thread count of its own so that both
+# revisions run side by side on the machine's cores
+PNR_ECO_THREADS ?= 4
+PNR_ECO = THREADS=$(PNR_ECO_THREADS) laypnr -exit -no_init -no_splash -threads $(PNR_ECO_THREADS)
+
+# Parasitics as sign-off extracts them: $(EXTRACT) flow/extract.tcl
+# The router's own extraction reads 3 to 6% more capacitance, so this step
+# runs in OpenROAD, as sign-off's does.
+EXTRACT = openroad -no_splash -no_init -threads 1 -exit
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
