@@ -13,7 +13,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place cts grt route repair final eco equiv sim lint clean ci FORCE
 
-all: final eco release-1.1
+all: final eco release-1.1 release-1.2
 
 # Sources and models
 RTL := rtl/isolation_pkg.sv $(filter-out rtl/isolation_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -141,6 +141,50 @@ final-1.1: $(R11_PNR_DIR)/final.gds
 eco-1.1: $(R11_PNR_DIR)/eco.gds
 release-1.1: rtl-1.1 synth-1.1 final-1.1 eco-1.1
 
+# Release 1.2
+# A timing ECO on each routed 1.1 layout. Both are judged on parasitics
+# extracted as sign-off extracts them, one SPEF a corner, which the ECO
+# stage also writes for its own result and the views take.
+R12_DIR := $(BUILD)/r12
+R12_PNR_DIR := $(R12_DIR)/pnr
+EXTRACT_SETTINGS := flow/extract.tcl flow/settings.tcl flow/rc.tcl tools/layout_hooks.tcl
+
+# $(call extract_1_1,LAYOUT)
+define extract_1_1
+$(call stamp,r11_extract_$(1),$(EXTRACT_SETTINGS) $(R11_PNR_DIR)/$(1).def,$(EXTRACT_VERSION))
+
+$(R11_PNR_DIR)/parasitics/$(1)_slow.spef $(R11_PNR_DIR)/parasitics/$(1)_typ.spef \
+  $(R11_PNR_DIR)/parasitics/$(1)_fast.spef &: $(HASH_DIR)/r11_extract_$(1)
+	@mkdir -p $(LOG_DIR)
+	BUILD=$(R11_DIR) EXTRACT_LAYOUT=$(1) $(EXTRACT) flow/extract.tcl > $(LOG_DIR)/r11_extract_$(1).log 2>&1 || \
+	  { tail -20 $(LOG_DIR)/r11_extract_$(1).log; exit 1; }
+endef
+
+# $(call timing_eco,LAYOUT)
+define timing_eco
+$(call stamp,r12_$(1),flow/timing_eco.tcl $(FLOW_SETTINGS) $(EXTRACT_SETTINGS) \
+  flow/merge_gds.py flow/draw_layout.tcl constraints/func.sdc $(R11_PNR_DIR)/$(1).odb \
+  $(R11_PNR_DIR)/parasitics/$(1)_slow.spef $(R11_PNR_DIR)/parasitics/$(1)_fast.spef,$(PNR_VERSION) $(EXTRACT_VERSION))
+
+$(R12_PNR_DIR)/$(1).odb $(R12_PNR_DIR)/$(1).def $(R12_PNR_DIR)/$(1).v $(R12_PNR_DIR)/$(1)_power.v \
+  $(R12_PNR_DIR)/$(1).gds $(R12_PNR_DIR)/$(1).png $(R12_PNR_DIR)/parasitics/$(1)_slow.spef \
+  $(R12_PNR_DIR)/parasitics/$(1)_typ.spef $(R12_PNR_DIR)/parasitics/$(1)_fast.spef &: $(HASH_DIR)/r12_$(1)
+	@mkdir -p $(R12_PNR_DIR) $(LOG_DIR)
+	BUILD=$(R12_DIR) ECO_START=$(R11_PNR_DIR)/$(1).odb ECO_PARASITICS=$(R11_PNR_DIR)/parasitics \
+	  ECO_EXTRACT="$(EXTRACT)" $(PNR_ECO) flow/timing_eco.tcl 2>&1 | \
+	  tee $(LOG_DIR)/r12_$(1).log
+endef
+
+$(eval $(call extract_1_1,final))
+$(eval $(call extract_1_1,eco))
+$(eval $(call timing_eco,final))
+$(eval $(call timing_eco,eco))
+
+.PHONY: final-1.2 eco-1.2 release-1.2
+final-1.2: $(R12_PNR_DIR)/final.gds
+eco-1.2: $(R12_PNR_DIR)/eco.gds
+release-1.2: release-1.1 final-1.2 eco-1.2
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
@@ -194,7 +238,9 @@ clean:
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 
-# $(call handoff_views,BUILD_DIR)
+# $(call handoff_views,BUILD_DIR[,PARASITICS])
+# PARASITICS "extracted" takes each corner's parasitics as sign-off
+# extracts them, from release 1.2 on.
 define handoff_views
 	@mkdir -p $(LOG_DIR)
 	for revision in base eco; do \
@@ -207,19 +253,22 @@ define handoff_views
 	  cp constraints/shift.sdc $$out/$(TOP)_shift.sdc; \
 	  for corner in $(HANDOFF_CORNERS) ""; do \
 	    log=$(LOG_DIR)/handoff_$$(basename $(1))_$${revision}_$${corner:-lef}.log; \
-	    BUILD=$(1) HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner $(PNR) flow/handoff.tcl > $$log 2>&1 || \
+	    BUILD=$(1) HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner HANDOFF_PARASITICS=$(2) \
+	      $(PNR) flow/handoff.tcl > $$log 2>&1 || \
 	      { tail -20 $$log; exit 1; }; \
 	  done; \
 	done
 	ls -lR $(1)/handoff
 endef
 
-.PHONY: handoff handoff-1.0 handoff-1.1
-handoff: handoff-1.1
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2
+handoff: handoff-1.2
 handoff-1.0: final eco
 	$(call handoff_views,$(BUILD))
 handoff-1.1: final-1.1 eco-1.1
 	$(call handoff_views,$(R11_DIR))
+handoff-1.2: final-1.2 eco-1.2
+	$(call handoff_views,$(R12_DIR),extracted)
 
 # Continuous integration
 # Sign-off's function checks on the RTL and bench, the flow at full size
@@ -400,24 +449,28 @@ check-em:
 # corner's model in a session of its own, since with several corners loaded
 # the fast model is timed with slow delays.
 HANDOFF_REVISIONS ?= base eco
+HANDOFF_PARASITICS ?=
 
 check-handoff:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
 	  $(call check_layout,handoff_$$revision,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$$revision \
-	    $(PNR) scripts/check_handoff.tcl) || status=1; \
+	    HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(PNR) scripts/check_handoff.tcl) || status=1; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(call check_layout,handoff_$${revision}_$$corner,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$$revision \
-	      HANDOFF_CORNER=$$corner $(PNR) scripts/check_handoff.tcl) || status=1; \
+	      HANDOFF_CORNER=$$corner HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(PNR) scripts/check_handoff.tcl) || status=1; \
 	  done; \
 	done; \
 	exit $$status
 
-# The views of release 1.1, checked the same way in its own build folder
-.PHONY: check-handoff-1.1
+# The views of releases 1.1 and 1.2, checked the same way in their own build
+# folders
+.PHONY: check-handoff-1.1 check-handoff-1.2
 check-handoff-1.1:
 	$(MAKE) --no-print-directory check-handoff BUILD=$(R11_DIR)
+check-handoff-1.2:
+	$(MAKE) --no-print-directory check-handoff BUILD=$(R12_DIR) HANDOFF_PARASITICS=extracted
 
 # Fanout trees
 # Every net of over 64 sinks with its buffers, depth and sink arrivals, at
