@@ -294,6 +294,7 @@ ci: final eco release-1.1
 	$(MAKE) --no-print-directory check-scan check-xprop CHECK_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(PNR_DIR)/eco.v
 	$(MAKE) --no-print-directory ci-1.1
+	$(MAKE) --no-print-directory ci-1.2
 
 # Release 1.1 in CI
 # The ECO stages of both revisions and the two equivalence proofs run side
@@ -319,19 +320,46 @@ ci-1.1: check-release-1.0 synth-1.1 $(R11_PATCH)
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(R11_PNR_DIR)/final.v CHECK_DIR=$(BUILD)/checks/base_1_1
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(R11_PNR_DIR)/eco.v CHECK_DIR=$(BUILD)/checks/eco_1_1
 
+# Release 1.2 in CI
+# The 1.1 layouts against their release hashes, the timing ECO of both
+# revisions side by side, the two equivalence proofs with the 1.1 RTL side
+# by side, and our slack and router checks on the ECO's own reports.
+R12_EQUIV = BUILD=$(R11_DIR) DESIGN=$(R11_DIR)/design.json EQUIV_THREADS=2 $(EQUIV)
+
+.PHONY: ci-1.2
+ci-1.2: check-release-1.1
+	$(MAKE) --no-print-directory -j 2 final-1.2 eco-1.2
+	cp $(R12_PNR_DIR)/final.v $(R12_PNR_DIR)/final_1_2.v
+	cp $(R12_PNR_DIR)/eco.v $(R12_PNR_DIR)/eco_1_2.v
+	$(R12_EQUIV) $(R12_PNR_DIR)/final_1_2.v scan > $(LOG_DIR)/r12_equiv_final.log 2>&1 & \
+	final=$$!; \
+	$(R12_EQUIV) $(R12_PNR_DIR)/eco_1_2.v scan > $(LOG_DIR)/r12_equiv_eco.log 2>&1 & \
+	eco=$$!; \
+	status=0; \
+	wait $$final || { status=1; tail -5 $(LOG_DIR)/r12_equiv_final.log; }; \
+	wait $$eco || { status=1; tail -5 $(LOG_DIR)/r12_equiv_eco.log; }; \
+	grep -h "Verdict" $(LOG_DIR)/r12_equiv_final.log $(LOG_DIR)/r12_equiv_eco.log; \
+	exit $$status
+	scripts/check_slack.py $(R12_PNR_DIR)/reports/final_timing.rpt $(R12_PNR_DIR)/reports/eco_timing.rpt
+	scripts/check_route.py $(R12_PNR_DIR)/reports/final_route_drc.rpt
+	scripts/check_route.py $(R12_PNR_DIR)/reports/eco_route_drc.rpt
+
 # Sign-off
 # The whole sign-off run on each revision's layout, then our own checks on
 # it. All of them run, and the target fails if any fails. A release is
-# judged with SIGNOFF_FLAGS=--release. The current release is 1.1: its
-# target also checks that the 1.0 layouts, which it starts from, are those
-# of the 1.0 release. signoff-1.0 judges the 1.0 layouts again.
+# judged with SIGNOFF_FLAGS=--release. The current release is 1.2: its
+# target also checks that the 1.0 and 1.1 layouts, which it starts from, are
+# those of their releases. signoff-1.0 and signoff-1.1 judge the earlier
+# layouts again.
 SIGNOFF_ECO_RUN := signoff run signoff/$(TOP)_eco.toml
 SIGNOFF_R11_RUN := signoff run signoff/$(TOP)_1_1.toml
 SIGNOFF_R11_ECO_RUN := signoff run signoff/$(TOP)_eco_1_1.toml
+SIGNOFF_R12_RUN := signoff run signoff/$(TOP)_1_2.toml
+SIGNOFF_R12_ECO_RUN := signoff run signoff/$(TOP)_eco_1_2.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1
-signoff: signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
+signoff: signoff-1.2
 
 signoff-1.0: final eco
 	@status=0; \
@@ -354,6 +382,39 @@ signoff-1.1: release-1.1
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R11_PNR_DIR)/eco.v CLOCK_DB=$(R11_PNR_DIR)/eco.odb \
 	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1_1/parasitics EM_DB=$(R11_PNR_DIR)/eco.odb \
 	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco_1_1/ir XPROP_RTL_DIR=$(R11_DIR)/rtl CHECK_DIR=$(BUILD)/checks/eco_1_1 || status=1; \
+	exit $$status
+
+signoff-1.2: release-1.2
+	@status=0; \
+	$(MAKE) --no-print-directory check-release-1.0 check-release-1.1 || status=1; \
+	$(SIGNOFF_R12_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R12_PNR_DIR)/final.v CLOCK_DB=$(R12_PNR_DIR)/final.odb \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_1_2/parasitics EM_DB=$(R12_PNR_DIR)/final.odb \
+	  EM_DIR=$(BUILD)/signoff/$(TOP)_1_2/ir XPROP_RTL_DIR=$(R11_DIR)/rtl CHECK_DIR=$(BUILD)/checks/base_1_2 || status=1; \
+	$(SIGNOFF_R12_ECO_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R12_PNR_DIR)/eco.v CLOCK_DB=$(R12_PNR_DIR)/eco.odb \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1_2/parasitics EM_DB=$(R12_PNR_DIR)/eco.odb \
+	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco_1_2/ir XPROP_RTL_DIR=$(R11_DIR)/rtl CHECK_DIR=$(BUILD)/checks/eco_1_2 || status=1; \
+	exit $$status
+
+# Release 1.1 layouts
+# The DEFs of the 1.1 release runs R6 and E5, which release 1.2 starts from
+RELEASE_1_1_DEFS := \
+  final.def:64d6bc0a6b4d2e023a56bcce82cc815df33fdbcc6e23e1119c8a19f3806533bc \
+  eco.def:34d6e1cff70fa487acb8685bf5424106cc128f175ab4e7a2c2a8cda1d5f8b5d9
+
+.PHONY: check-release-1.1
+check-release-1.1: release-1.1
+	@status=0; \
+	for entry in $(RELEASE_1_1_DEFS); do \
+	  file=$(R11_PNR_DIR)/$${entry%%:*}; \
+	  built=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$built" = "$${entry#*:}" ]; then \
+	    echo "PASS release 1.1 $$file"; \
+	  else \
+	    echo "FAIL release 1.1 $$file: sha256 $$built"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # Release 1.0 layouts

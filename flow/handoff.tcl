@@ -98,7 +98,122 @@ set ::clock_tree_built 1
 read_sdc $handoff_dir/timing_model.sdc
 set_propagated_clock [all_clocks]
 
+# Parasitics
+# From release 1.2 on (HANDOFF_PARASITICS=extracted), a layout comes with
+# sign-off's own extraction of each corner, with the corner's scale already
+# in its capacitance unit, and it is copied as it is. Earlier layouts have
+# only the router's extraction, which is scaled here as before, so that
+# their views are written as released.
 set spef $handoff_dir/${top_module}_$corner.spef
-scale_spef_capacitance $pnr_dir/$layout.spef $spef $capacitance_scale
+set signoff_spef $pnr_dir/parasitics/${layout}_$corner.spef
+set signoff_parasitics [expr {[info exists ::env(HANDOFF_PARASITICS)] && $::env(HANDOFF_PARASITICS) eq "extracted"}]
+if {$signoff_parasitics && ![file exists $signoff_spef]} {
+  error "$signoff_spef is missing"
+}
+file delete $spef
+if {$signoff_parasitics} {
+  # A stream copy, since file copy would copy a symbolic link as a link
+  set in [open $signoff_spef rb]
+  set out [open $spef wb]
+  fcopy $in $out
+  close $in
+  close $out
+} else {
+  scale_spef_capacitance $pnr_dir/$layout.spef $spef $capacitance_scale
+}
 read_spef $spef
-write_timing_model -library_name ${top_module}_$corner $handoff_dir/${top_module}_$corner.lib
+
+set model $handoff_dir/${top_module}_$corner.lib
+write_timing_model -library_name ${top_module}_$corner $model
+if {!$signoff_parasitics} {
+  exit
+}
+
+# Derates on the clock-to-output groups
+# write_timing_model keeps the SDC's derates in the setup, hold and period
+# checks, but writes the clock-to-output groups, late and early (the ones
+# with an sdf_cond) alike, from underated delays. We scale each output's
+# groups by the ratio of its derated to its underated arrival here, so that
+# the chip reads the block's own derated timing and derates the block no
+# further.
+set outputs [lmap port [all_outputs] {get_full_name $port}]
+proc port_arrivals {ports} {
+  set arrivals {}
+  foreach port $ports {
+    foreach bound {max min} {
+      foreach edge {rise fall} {
+        dict set arrivals $port $bound $edge [get_property [sta::find_pin $port] arrival_${bound}_$edge]
+      }
+    }
+  }
+  return $arrivals
+}
+set derated [port_arrivals $outputs]
+unset_timing_derate
+set underated [port_arrivals $outputs]
+
+set file [open $model]
+set liberty [read $file]
+close $file
+set edits {}
+set factors {max {} min {}}
+foreach span [regexp -all -indices -inline {timing\s*\(\s*\)\s*\{(?:[^{}]|\{[^{}]*\})*\}} $liberty] {
+  lassign $span first last
+  set group [string range $liberty $first $last]
+  if {![regexp {timing_type\s*:\s*"?(rising|falling)_edge"?\s*;} $group]} {
+    continue
+  }
+  if {![regexp -start [string last {pin("} $liberty $first] {\Apin\("([^"]+)"\)} $liberty -> port]} {
+    error "clock-to-output group at character $first is in no pin"
+  }
+  set bound [expr {[regexp {sdf_cond\s*:} $group] ? "min" : "max"}]
+  foreach edge {rise fall} {
+    if {![regexp -indices [format {cell_%s\s*\(\s*\w+\s*\)\s*\{[^{}]*values\s*\(([^)]*)\)} $edge] $group -> values]} {
+      error "$port: clock-to-output group without a cell_$edge table"
+    }
+    set with [dict get $derated $port $bound $edge]
+    set without [dict get $underated $port $bound $edge]
+    foreach value [list $with $without] {
+      if {![string is double -strict $value] || abs($value) > 1e3 || $without == 0} {
+        error "$port: no $bound $edge arrival to scale its clock-to-output group by"
+      }
+    }
+    set factor [expr {$with / $without}]
+    dict lappend factors $bound $factor
+    set rows {}
+    foreach {match row} [regexp -all -inline {"([^"]*)"} [string range $group {*}$values]] {
+      lappend rows "\"[join [lmap value [split $row ,] {format %.5f [expr {$value * $factor}]}] ,]\""
+    }
+    set group [string replace $group {*}$values [join $rows ",\\\n "]]
+  }
+  lappend edits [list $first $last $group]
+}
+if {[llength $edits] == 0} {
+  error "$model has no clock-to-output groups"
+}
+
+set text ""
+set next 0
+foreach edit $edits {
+  lassign $edit first last group
+  append text [string range $liberty $next [expr {$first - 1}]] $group
+  set next [expr {$last + 1}]
+}
+append text [string range $liberty $next end]
+set ranges [lmap bound {max min} {
+  set low [format %.3f [tcl::mathfunc::min {*}[dict get $factors $bound]]]
+  set high [format %.3f [tcl::mathfunc::max {*}[dict get $factors $bound]]]
+  if {$low eq $high} {
+    set low
+  } else {
+    format "%s to %s" $low $high
+  }
+}]
+set note [format "clock-to-output groups derated as the block's own timing, late x%s, early x%s" {*}$ranges]
+if {[regsub {comment\s*:\s*"[^"]*"\s*;} $text "comment : \"$note\";" text] != 1} {
+  error "$model has no library comment"
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+puts "[llength $edits] clock-to-output groups of $model: $note"

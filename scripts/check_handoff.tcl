@@ -7,10 +7,11 @@ set views_root [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "
 set views_dir $views_root/$revision
 
 # Corners as the hand-off names them, with the SRAM's own fast temperature
+# and the capacitance scale of the corner's parasitics
 set corner_files {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  typ {typ_1p20V_25C typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
+  slow {slow_1p08V_125C slow_1p08V_125C 1.12}
+  typ {typ_1p20V_25C typ_1p20V_25C 1.0}
+  fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
 }
 set label [string trim "$revision $corner"]
 if {![dict exists {base final eco eco} $revision]} {
@@ -634,7 +635,7 @@ if {[llength $inputs] < 2 || [llength $outputs] < 2} {
 }
 
 # Session of this corner alone
-lassign [dict get $corner_files $corner] cell_corner sram_corner
+lassign [dict get $corner_files $corner] cell_corner sram_corner capacitance_scale
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $sram_dir/lib/${sram_cell}_$sram_corner.lib
 read_db $database
@@ -642,121 +643,245 @@ set ::revision $revision
 set ::clock_tree_built 1
 read_sdc $views_dir/timing_model.sdc
 set_propagated_clock [all_clocks]
-read_spef $views_dir/${top_module}_$corner.spef
+set view_spef $views_dir/${top_module}_$corner.spef
+read_spef $view_spef
 
-# Tolerance
-# The model's tables are read by interpolation, which stays within a few
-# picoseconds here. A window of 5% would pass a model that lost or doubled
-# the 5% OCV derate, so it is 2% or 20 ps, whichever is larger.
-proc within {measured model} {
-  set allowed [expr {max(0.020, 0.02 * abs($measured))}]
-  return [expr {abs($measured - $model) <= $allowed}]
+# Parasitics
+# A layout with sign-off's own parasitics (release 1.2 on) must hand off
+# that corner's SPEF as it is, with clock-to-output groups that carry the
+# derates. Views of an earlier layout are held to the form they were
+# released in: the router's SPEF with the corner's capacitance unit, and
+# clock-to-output groups without derates.
+set signoff_spef $pnr_dir/parasitics/[dict get {base final eco eco} $revision]_$corner.spef
+set signoff_parasitics [expr {[info exists ::env(HANDOFF_PARASITICS)] && $::env(HANDOFF_PARASITICS) eq "extracted"}]
+if {$signoff_parasitics && ![file exists $signoff_spef]} {
+  puts "FAIL $label: $signoff_spef is missing"
+  exit 1
+}
+if {$signoff_parasitics} {
+  set view [open $view_spef rb]
+  set source [open $signoff_spef rb]
+  set same 1
+  while {$same} {
+    set chunk [read $view 4000000]
+    set same [expr {$chunk eq [read $source 4000000]}]
+    if {[string length $chunk] == 0} {
+      break
+    }
+  }
+  close $view
+  close $source
+  result $same "$label parasitics: [file tail $view_spef] [expr {$same ? "is" : "differs from"}] $signoff_spef\
+    ([file size $signoff_spef] bytes)"
+} else {
+  set file [open $view_spef]
+  set unit ""
+  for {set count 0} {$count < 100 && $unit eq "" && [gets $file line] >= 0} {incr count} {
+    regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> unit
+  }
+  close $file
+  result [expr {[string is double -strict $unit] && abs($unit - $capacitance_scale) < 1e-6}] \
+    "$label parasitics: C_UNIT of [file tail $view_spef] [expr {$unit eq "" ? "not found" : "$unit PF"}],\
+    $capacitance_scale PF for the $corner corner"
 }
 
-# Setup at the tower inputs
-# The model's requirement at a port is the data delay from the port to the
-# register's D, plus its setup time, less the clock's arrival at that
-# register, with the SDC's derates. The port's own arrival (its budget from
-# the reference register) is taken off.
+# Tolerance
+# Reading the model's tables as STA reads them, and the early groups' own
+# minimum over rise and fall paths, leave the model within 2 ps of the
+# session's timing. The 5% derates move each compared arc by 5% of the
+# block's delays in it, 50 ps or more even at the fast corner, so a window
+# of 10 ps fails a model that lost them or applied them twice. The derate
+# line below measures that effect in every run.
+set tolerance 0.010
+proc within {measured model} {
+  global tolerance
+  return [expr {abs($measured - $model) <= $tolerance}]
+}
+
+# Block timing at the sampled ports, in ns
+# An input's requirement is that of its worst register check: for setup
+# the data delay from the port to D plus the setup time, less the capture
+# clock's arrival at the register, and for hold the clock's arrival plus
+# the hold time, less the data delay. The port's own arrival (its budget
+# from the reference register) is taken off.
+proc input_requirements {ports} {
+  set requirements {}
+  foreach port $ports {
+    foreach {check bound} {setup max hold min} {
+      foreach edge {rise fall} {
+        set start [get_property [sta::find_pin $port] arrival_${bound}_$edge]
+        set worst ""
+        foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $bound \
+            -group_path_count 100 -endpoint_path_count 1] {
+          if {![string is double -strict $start] || abs($start) > 1e3 || ![$end is_check] \
+              || [get_name [$end target_clk]] ne "clk"} {
+            continue
+          }
+          set data [expr {[$end data_arrival_time] * 1e9 - $start}]
+          set clock [expr {[$end target_clk_delay] * 1e9}]
+          set margin [expr {[$end margin] * 1e9}]
+          set requirement [expr {$check eq "setup" ? $data + $margin - $clock : $clock + $margin - $data}]
+          if {$worst eq "" || $requirement > $worst} {
+            set worst $requirement
+          }
+        }
+        dict set requirements $port $check $edge $worst
+      }
+    }
+  }
+  return $requirements
+}
+
+proc output_arrivals {ports} {
+  set arrivals {}
+  foreach port $ports {
+    foreach bound {max min} {
+      foreach edge {rise fall} {
+        set arrival [get_property [sta::find_pin $port] arrival_${bound}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+          set arrival ""
+        }
+        dict set arrivals $port $bound $edge $arrival
+      }
+    }
+  }
+  return $arrivals
+}
+
+set derated [dict create inputs [input_requirements $inputs] outputs [output_arrivals $outputs]]
+unset_timing_derate
+set underated [dict create inputs [input_requirements $inputs] outputs [output_arrivals $outputs]]
+
+# One line for an arc: the block's rise and fall figures against the
+# model's tables at the session's points. The figures of the other form
+# (with or without derates) give the derates' effect on the arc.
+set effects {}
+proc compare_arc {title arc table points expected other_form {suffix ""}} {
+  global liberty_faults effects
+  set ok [expr {[llength $liberty_faults] == 0}]
+  set parts {}
+  foreach edge {rise fall} {
+    set value [dict get $expected $edge]
+    set other [dict get $other_form $edge]
+    if {[catch {table_value $arc [format $table $edge] [dict get $points $edge]} model]} {
+      set ok 0
+      lappend parts "$edge: $model"
+    } elseif {$value eq ""} {
+      set ok 0
+      lappend parts [format "%s: no timing from clk in the session (model %.3f)" $edge $model]
+    } else {
+      set ok [expr {$ok && [within $value $model]}]
+      lappend parts [format "%s %.3f ns (model %.3f)" $edge $value $model]
+      if {$other ne ""} {
+        lappend effects [expr {abs($value - $other)}]
+      }
+    }
+  }
+  result $ok "$title: [join $parts {, }]$suffix"
+}
+
+# Setup and hold at the tower inputs
+# The model's checks carry the derates in every release.
 set clock_slew [get_property [sta::find_pin clk] slew_max_rise]
 set port_slews {}
 foreach port $inputs {
-  set ok [expr {[llength $liberty_faults] == 0}]
-  set parts {}
-  if {[catch {find_arc [liberty_arcs $liberty $templates $port] setup_rising 0} arc]} {
-    result 0 "$label setup $port: $arc in $liberty_file"
+  if {[catch {liberty_arcs $liberty $templates $port} arcs]} {
+    result 0 "$label setup and hold $port: $arcs in $liberty_file"
     continue
   }
-  foreach rf {rise fall} {
-    set slew [get_property [sta::find_pin $port] slew_max_$rf]
-    lappend port_slews $slew
-    set start_arrival [[sta::find_pin $port] arrival $rf max]
-    set worst ""
-    foreach end [find_timing_paths -${rf}_from [get_ports $port] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
-      if {$start_arrival eq "" || ![$end is_check] || [get_name [$end target_clk]] ne "clk"} {
-        continue
-      }
-      set requirement [expr {([$end data_arrival_time] - $start_arrival + [$end margin] - [$end target_clk_delay]) * 1e9}]
-      if {$worst eq "" || $requirement > $worst} {
-        set worst $requirement
-      }
+  foreach {check type} {setup setup_rising hold hold_rising} {
+    if {[catch {find_arc $arcs $type 0} arc]} {
+      result 0 "$label $check $port: $arc in $liberty_file"
+      continue
     }
-    if {[catch {table_value $arc ${rf}_constraint [list related_pin_transition $clock_slew constrained_pin_transition $slew]} model]} {
-      set ok 0
-      lappend parts "$rf: $model"
-    } elseif {$worst eq ""} {
-      set ok 0
-      lappend parts [format "%s: no register check from the port (model %.3f)" $rf $model]
-    } else {
-      set ok [expr {$ok && [within $worst $model]}]
-      lappend parts [format "%s %.3f ns (model %.3f)" $rf $worst $model]
+    set points {}
+    foreach edge {rise fall} {
+      set slew [get_property [sta::find_pin $port] slew_max_$edge]
+      lappend port_slews $slew
+      dict set points $edge [list related_pin_transition $clock_slew constrained_pin_transition $slew]
     }
+    compare_arc "$label $check $port" $arc %s_constraint $points \
+      [dict get $derated inputs $port $check] [dict get $underated inputs $port $check]
   }
-  result $ok "$label setup $port: [join $parts {, }]"
 }
 
-# Clock to output at the candidate outputs
-# A model's arcs are cell arcs, which the chip's own derate scales, and this
-# model holds them without the SDC's derates. So they are compared with the
-# block's timing once the derates are taken off.
-set derated {}
-foreach port $outputs {
-  foreach rf {rise fall} {
-    set arrival [[sta::find_pin $port] arrival $rf max]
-    if {$arrival ne "" && abs($arrival) < 1e-6} {
-      lappend derated [expr {$arrival * 1e9}]
-    }
-  }
+# Clock to output at the candidate outputs, late and early groups
+if {$signoff_parasitics} {
+  lassign [list $derated $underated] outputs_against outputs_other
+} else {
+  lassign [list $underated $derated] outputs_against outputs_other
 }
-unset_timing_derate
 set loads {}
-set underated {}
 foreach port $outputs {
-  set ok [expr {[llength $liberty_faults] == 0}]
-  set parts {}
-  if {[catch {find_arc [liberty_arcs $liberty $templates $port] rising_edge 0} arc]} {
-    result 0 "$label clock-to-output $port: $arc in $liberty_file"
+  if {[catch {liberty_arcs $liberty $templates $port} arcs]} {
+    result 0 "$label clock-to-output $port: $arcs in $liberty_file"
     continue
   }
   set load [expr {[[get_nets -of_objects [get_ports $port]] capacitance [sta::cmd_scene] max] * 1e12}]
   lappend loads $load
-  foreach rf {rise fall} {
-    set arrival [[sta::find_pin $port] arrival $rf max]
-    if {[catch {table_value $arc cell_$rf [list input_net_transition $clock_slew total_output_net_capacitance $load]} model]} {
-      set ok 0
-      lappend parts "$rf: $model"
-    } elseif {$arrival eq "" || abs($arrival) > 1e-6} {
-      set ok 0
-      lappend parts [format "%s: no arrival from clk (model %.3f)" $rf $model]
-    } else {
-      set arrival [expr {$arrival * 1e9}]
-      lappend underated $arrival
-      set ok [expr {$ok && [within $arrival $model]}]
-      lappend parts [format "%s %.3f ns (model %.3f)" $rf $arrival $model]
+  set point [list input_net_transition $clock_slew total_output_net_capacitance $load]
+  set points [dict create rise $point fall $point]
+  foreach {title early bound} {clock-to-output 0 max {early clock-to-output} 1 min} {
+    if {[catch {find_arc $arcs rising_edge $early} arc]} {
+      result 0 "$label $title $port: $arc in $liberty_file"
+      continue
     }
+    compare_arc "$label $title $port" $arc cell_%s $points \
+      [dict get $outputs_against outputs $port $bound] [dict get $outputs_other outputs $port $bound] \
+      [format " at %.4f pF" $load]
   }
-  result $ok [format "%s clock-to-output %s: %s at %.4f pF" $label $port [join $parts {, }] $load]
 }
 foreach fault $liberty_faults {
   result 0 "$label model: $fault in $liberty_file"
 }
 
+# Derate effect
+# A model that lost the derates, or applied them twice, is off by the
+# derates' own effect on an arc, so the comparison can tell it only where
+# that effect is well over the tolerance.
+if {[llength $effects] == 0} {
+  result 0 "$label derate effect: no arc compared"
+} else {
+  set smallest [tcl::mathfunc::min {*}$effects]
+  result [expr {$smallest >= 2 * $tolerance}] [format "%s derate effect: %.3f to %.3f ns on the %d compared figures,\
+    against twice the tolerance of %.3f ns" $label $smallest [tcl::mathfunc::max {*}$effects] [llength $effects] $tolerance]
+}
+
 # Table points and what is left out
 proc span {values format} {
+  set values [lmap value $values {expr {$value eq "" ? [continue] : $value}}]
   if {[llength $values] == 0} {
     return none
   }
   return [format "$format to $format" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-puts [format "note: %s model at %s V %s C, tables read at the session's clk slew %.3f ns, tower slews %s ns\
-  (the model SDC has no driving cell) and each candidate net's own load, %s pF with the SDC's set_load" \
-  $label $voltage $temperature $clock_slew [span $port_slews %.3f] [span $loads %.4f]]
-if {[llength $underated] > 0} {
-  puts "note: $label candidate outputs arrive at [span $derated %.3f] ns with the SDC's derates,\
-    [span $underated %.3f] ns without"
+set period none
+if {![catch {find_arc [liberty_arcs $liberty $templates clk] minimum_period 0} arc]
+    && ![catch {table_value $arc rise_constraint {related_pin_transition 0.0}} value]} {
+  set period [format "%.3f ns" $value]
 }
-puts "note: $label not compared: hold and the early rising_edge groups, tower and candidate bits other than\
-  [join [concat $inputs $outputs] {, }], ring, scan, reset and test ports, transitions, pin capacitances, area and power"
+puts [format "note: %s model at %s V %s C, clk minimum_period %s, tables read at the session's clk slew %.3f ns,\
+  tower slews %s ns (the model SDC has no driving cell) and each candidate net's own load, %s pF with the SDC's set_load" \
+  $label $voltage $temperature $period $clock_slew [span $port_slews %.3f] [span $loads %.4f]]
+foreach bound {max min} {
+  set with {}
+  set without {}
+  foreach port $outputs {
+    foreach edge {rise fall} {
+      lappend with [dict get $derated outputs $port $bound $edge]
+      lappend without [dict get $underated outputs $port $bound $edge]
+    }
+  }
+  puts "note: $label candidate outputs arrive at [span $with %.3f] ns ($bound) with the SDC's derates,\
+    [span $without %.3f] ns without"
+}
+if {!$signoff_parasitics} {
+  puts "note: $label no sign-off parasitics in $pnr_dir/parasitics, so the views are checked in the form of the\
+    earlier releases, with clock-to-output groups against the block's timing without derates"
+}
+puts "note: $label not compared: tower and candidate bits other than [join [concat $inputs $outputs] {, }],\
+  ring, scan, reset and test ports, clock tree path groups, minimum period and pulse width, transitions,\
+  pin capacitances, area and power"
 
 if {$failed > 0} {
   exit 1
