@@ -27,6 +27,20 @@ isolation_engine_1_1,setup_slack_ns,0.077843
 isolation_engine_1_1,synth_cells,118452
 isolation_engine_1_1,timed_endpoints,134614
 isolation_engine_1_1,wire_length_um,1.01823e+07
+isolation_engine_1_2,bench_cycles_per_event,48
+isolation_engine_1_2,cell_area_um2,2.60541e+06
+isolation_engine_1_2,core_area_um2,4.25909e+06
+isolation_engine_1_2,die_area_um2,4.60966e+06
+isolation_engine_1_2,excepted_endpoints,9720
+isolation_engine_1_2,exceptions,18
+isolation_engine_1_2,hold_slack_ns,0.043687
+isolation_engine_1_2,max_delays_ns,6.25
+isolation_engine_1_2,period_ns,6.25
+isolation_engine_1_2,power_mw,135.083
+isolation_engine_1_2,setup_slack_ns,0.17242
+isolation_engine_1_2,synth_cells,118452
+isolation_engine_1_2,timed_endpoints,134614
+isolation_engine_1_2,wire_length_um,1.01826e+07
 isolation_engine_eco,bench_cycles_per_event,48
 isolation_engine_eco,cell_area_um2,2.60029e+06
 isolation_engine_eco,core_area_um2,4.25909e+06
@@ -55,3 +69,17 @@ isolation_engine_eco_1_1,setup_slack_ns,0.069685
 isolation_engine_eco_1_1,synth_cells,118452
 isolation_engine_eco_1_1,timed_endpoints,134614
 isolation_engine_eco_1_1,wire_length_um,1.02663e+07
+isolation_engine_eco_1_2,bench_cycles_per_event,48
+isolation_engine_eco_1_2,cell_area_um2,2.60959e+06
+isolation_engine_eco_1_2,core_area_um2,4.25909e+06
+isolation_engine_eco_1_2,die_area_um2,4.60966e+06
+isolation_engine_eco_1_2,excepted_endpoints,9720
+isolation_engine_eco_1_2,exceptions,18
+isolation_engine_eco_1_2,hold_slack_ns,0.043685
+isolation_engine_eco_1_2,max_delays_ns,6.25
+isolation_engine_eco_1_2,period_ns,6.25
+isolation_engine_eco_1_2,power_mw,135.128
+isolation_engine_eco_1_2,setup_slack_ns,0.171338
+isolation_engine_eco_1_2,synth_cells,118452
+isolation_engine_eco_1_2,timed_endpoints,134614
+isolation_engine_eco_1_2,wire_length_um,1.02664e+07
