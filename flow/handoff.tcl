@@ -129,13 +129,14 @@ if {!$signoff_parasitics} {
   exit
 }
 
-# Derates on the clock-to-output groups
+# Derates on the clock-to-output and clock tree groups
 # write_timing_model keeps the SDC's derates in the setup, hold and period
 # checks, but writes the clock-to-output groups, late and early (the ones
-# with an sdf_cond) alike, from underated delays. We scale each output's
-# groups by the ratio of its derated to its underated arrival here, so that
-# the chip reads the block's own derated timing and derates the block no
-# further.
+# with an sdf_cond) alike, and the clock tree's insertion from underated
+# delays. We scale each output's groups by the ratio of its derated to its
+# underated arrival here, and each clock's insertion by that of its latest
+# and earliest register clock pin, so that the chip reads the block's own
+# derated timing and derates the block no further.
 set outputs [lmap port [all_outputs] {get_full_name $port}]
 proc port_arrivals {ports} {
   set arrivals {}
@@ -148,9 +149,34 @@ proc port_arrivals {ports} {
   }
   return $arrivals
 }
-set derated [port_arrivals $outputs]
+proc tree_arrivals {} {
+  set arrivals {}
+  foreach clock {clk ring_clk} {
+    # The clocks have the SDC's default waveform, falling at half the period
+    set falling [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    foreach edge {rise fall} {
+      set late ""
+      set early ""
+      set edge_time [expr {$edge eq "fall" ? $falling : 0.0}]
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set max [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
+        set min [expr {[get_property $pin arrival_min_$edge] - $edge_time}]
+        if {[string is double -strict $max] && abs($max) < 1e3 && ($late eq "" || $max > $late)} {
+          set late $max
+        }
+        if {[string is double -strict $min] && abs($min) < 1e3 && ($early eq "" || $min < $early)} {
+          set early $min
+        }
+      }
+      dict set arrivals $clock max $edge $late
+      dict set arrivals $clock min $edge $early
+    }
+  }
+  return $arrivals
+}
+set derated [dict merge [port_arrivals $outputs] [tree_arrivals]]
 unset_timing_derate
-set underated [port_arrivals $outputs]
+set underated [dict merge [port_arrivals $outputs] [tree_arrivals]]
 
 set file [open $model]
 set liberty [read $file]
@@ -160,22 +186,28 @@ set factors {max {} min {}}
 foreach span [regexp -all -indices -inline {timing\s*\(\s*\)\s*\{(?:[^{}]|\{[^{}]*\})*\}} $liberty] {
   lassign $span first last
   set group [string range $liberty $first $last]
-  if {![regexp {timing_type\s*:\s*"?(rising|falling)_edge"?\s*;} $group]} {
+  if {![regexp {timing_type\s*:\s*"?((rising|falling)_edge|(max|min)_clock_tree_path)"?\s*;} $group -> type]} {
     continue
   }
   if {![regexp -start [string last {pin("} $liberty $first] {\Apin\("([^"]+)"\)} $liberty -> port]} {
-    error "clock-to-output group at character $first is in no pin"
+    error "$type group at character $first is in no pin"
   }
-  set bound [expr {[regexp {sdf_cond\s*:} $group] ? "min" : "max"}]
+  if {[regexp {^(max|min)_clock_tree_path$} $type -> bound]} {
+    if {![dict exists $derated $port]} {
+      error "$port: clock tree group of no clock that the view knows"
+    }
+  } else {
+    set bound [expr {[regexp {sdf_cond\s*:} $group] ? "min" : "max"}]
+  }
   foreach edge {rise fall} {
     if {![regexp -indices [format {cell_%s\s*\(\s*\w+\s*\)\s*\{[^{}]*values\s*\(([^)]*)\)} $edge] $group -> values]} {
-      error "$port: clock-to-output group without a cell_$edge table"
+      error "$port: $type group without a cell_$edge table"
     }
     set with [dict get $derated $port $bound $edge]
     set without [dict get $underated $port $bound $edge]
     foreach value [list $with $without] {
       if {![string is double -strict $value] || abs($value) > 1e3 || $without == 0} {
-        error "$port: no $bound $edge arrival to scale its clock-to-output group by"
+        error "$port: no $bound $edge arrival to scale its $type group by"
       }
     }
     set factor [expr {$with / $without}]
@@ -189,7 +221,7 @@ foreach span [regexp -all -indices -inline {timing\s*\(\s*\)\s*\{(?:[^{}]|\{[^{}
   lappend edits [list $first $last $group]
 }
 if {[llength $edits] == 0} {
-  error "$model has no clock-to-output groups"
+  error "$model has no clock-to-output or clock tree groups"
 }
 
 set text ""
@@ -209,11 +241,11 @@ set ranges [lmap bound {max min} {
     format "%s to %s" $low $high
   }
 }]
-set note [format "clock-to-output groups derated as the block's own timing, late x%s, early x%s" {*}$ranges]
+set note [format "clock-to-output and clock tree groups derated as the block's own timing, late x%s, early x%s" {*}$ranges]
 if {[regsub {comment\s*:\s*"[^"]*"\s*;} $text "comment : \"$note\";" text] != 1} {
   error "$model has no library comment"
 }
 set file [open $model w]
 puts -nonewline $file $text
 close $file
-puts "[llength $edits] clock-to-output groups of $model: $note"
+puts "[llength $edits] clock-to-output and clock tree groups of $model: $note"

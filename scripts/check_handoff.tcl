@@ -545,7 +545,8 @@ proc liberty_arcs {text templates pin} {
 
 proc find_arc {arcs type early} {
   set found [lmap arc $arcs {
-    expr {[dict get $arc related] eq "clk" && [dict get $arc type] eq $type && [dict get $arc early] == $early ? $arc : [continue]}
+    set related [expr {[string match *_clock_tree_path $type] ? "" : "clk"}]
+    expr {[dict get $arc related] eq $related && [dict get $arc type] eq $type && [dict get $arc early] == $early ? $arc : [continue]}
   }]
   if {[llength $found] != 1} {
     error "[llength $found] $type arcs from clk"
@@ -748,9 +749,35 @@ proc output_arrivals {ports} {
   return $arrivals
 }
 
-set derated [dict create inputs [input_requirements $inputs] outputs [output_arrivals $outputs]]
+# Insertion of clk: its latest and earliest arrival at a register clock
+# pin, SRAMs included, from the clock's own edge
+proc tree_insertion {} {
+  set insertion {}
+  # clk has the SDC's default waveform, falling at half the period
+  set falling [expr {[get_property [get_clocks clk] period] / 2.0}]
+  foreach edge {rise fall} {
+    set late ""
+    set early ""
+    set edge_time [expr {$edge eq "fall" ? $falling : 0.0}]
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set max [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
+      set min [expr {[get_property $pin arrival_min_$edge] - $edge_time}]
+      if {[string is double -strict $max] && abs($max) < 1e3 && ($late eq "" || $max > $late)} {
+        set late $max
+      }
+      if {[string is double -strict $min] && abs($min) < 1e3 && ($early eq "" || $min < $early)} {
+        set early $min
+      }
+    }
+    dict set insertion max $edge $late
+    dict set insertion min $edge $early
+  }
+  return $insertion
+}
+
+set derated [dict create inputs [input_requirements $inputs] outputs [output_arrivals $outputs] tree [tree_insertion]]
 unset_timing_derate
-set underated [dict create inputs [input_requirements $inputs] outputs [output_arrivals $outputs]]
+set underated [dict create inputs [input_requirements $inputs] outputs [output_arrivals $outputs] tree [tree_insertion]]
 
 # One line for an arc: the block's rise and fall figures against the
 # model's tables at the session's points. The figures of the other form
@@ -831,6 +858,28 @@ foreach port $outputs {
       [format " at %.4f pF" $load]
   }
 }
+
+# Insertion of clk, from release 1.2 with the derates
+# At fast the derates move the early insertion by only 16 ps, under twice
+# the tolerance, so the insertion stays out of the derate effect line. A
+# lost derate would still miss the tolerance.
+if {$signoff_parasitics} {
+  set point [list input_net_transition $clock_slew]
+  set points [dict create rise $point fall $point]
+  if {[catch {liberty_arcs $liberty $templates clk} arcs]} {
+    result 0 "$label clock insertion clk: $arcs in $liberty_file"
+  } else {
+    foreach {title type bound} {{clock insertion} max_clock_tree_path max {early clock insertion} min_clock_tree_path min} {
+      if {[catch {find_arc $arcs $type 0} arc]} {
+        result 0 "$label $title clk: $arc in $liberty_file"
+        continue
+      }
+      compare_arc "$label $title clk" $arc cell_%s $points \
+        [dict get $derated tree $bound] [dict create rise "" fall ""]
+    }
+  }
+}
+
 foreach fault $liberty_faults {
   result 0 "$label model: $fault in $liberty_file"
 }
@@ -879,8 +928,9 @@ if {!$signoff_parasitics} {
   puts "note: $label no sign-off parasitics in $pnr_dir/parasitics, so the views are checked in the form of the\
     earlier releases, with clock-to-output groups against the block's timing without derates"
 }
+set trees [expr {$signoff_parasitics ? "the clock tree path groups of ring_clk" : "clock tree path groups"}]
 puts "note: $label not compared: tower and candidate bits other than [join [concat $inputs $outputs] {, }],\
-  ring, scan, reset and test ports, clock tree path groups, minimum period and pulse width, transitions,\
+  ring, scan, reset and test ports, $trees, minimum period and pulse width, transitions,\
   pin capacitances, area and power"
 
 if {$failed > 0} {

@@ -11,6 +11,8 @@
 #   CORR_ENDS     file of lines "max|min endpoint_pin"
 #   CORR_OUT      TSV written: corner, side, endpoint, slack, startpoint
 #   CORR_PATHS    optional file for full reports of the first endpoint
+# The parasitics are read before the constraints, as sign-off reads them, so
+# that the port budgets' reference registers are chosen on extracted timing.
 set corners $::env(CORR_CORNERS)
 set libs {
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
@@ -32,23 +34,6 @@ if {[llength $corners] > 1} {
   }
 }
 read_db $::env(CORR_DB)
-
-set ::revision $::env(CORR_REVISION)
-set ::clock_tree_built 1
-set sdc /tmp/correlate_[pid].sdc
-set in [open constraints/func.sdc]
-set out [open $sdc w]
-foreach line [split [read $in] \n] {
-  if {$::env(CORR_SDC) eq "view" && [string match "set_driving_cell *" $line]} {
-    continue
-  }
-  puts $out $line
-}
-close $in
-close $out
-read_sdc $sdc
-file delete $sdc
-set_propagated_clock [all_clocks]
 
 proc scaled_copy {source target scale} {
   set in [open $source]
@@ -87,6 +72,23 @@ if {$::env(CORR_SPEF) eq "extract"} {
   file delete $spef
 }
 
+set ::revision $::env(CORR_REVISION)
+set ::clock_tree_built 1
+set sdc /tmp/correlate_[pid].sdc
+set in [open constraints/func.sdc]
+set out [open $sdc w]
+foreach line [split [read $in] \n] {
+  if {$::env(CORR_SDC) eq "view" && [string match "set_driving_cell *" $line]} {
+    continue
+  }
+  puts $out $line
+}
+close $in
+close $out
+read_sdc $sdc
+file delete $sdc
+set_propagated_clock [all_clocks]
+
 set out [open $::env(CORR_OUT) w]
 set ends [open $::env(CORR_ENDS)]
 set first 1
@@ -95,7 +97,10 @@ foreach line [split [read $ends] \n] {
     continue
   }
   lassign $line side endpoint
-  set pin [get_pins $endpoint]
+  set pin [get_pins -quiet $endpoint]
+  if {[llength $pin] == 0} {
+    set pin [get_ports $endpoint]
+  }
   foreach corner $corners {
     set options [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
     set path [lindex [find_timing_paths -path_delay $side -to $pin {*}$options] 0]
