@@ -246,3 +246,98 @@ faults at the limits of the arithmetic and at mode changes.
      - None needed.
      - Equivalence of both 1.1 netlists with the 1.1 RTL
      - passed
+
+Release 1.2 review
+------------------
+
+The correlation of the flow's, the views' and sign-off's timing, the timing
+ECO and the views of release 1.2 were reviewed by a reader who had no part
+in them, for faults at corners and modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - The views carry the derates on their clock-to-output arcs, so a chip
+       that derates the block's cell as the 1.0 notes asked derates them
+       twice (``cand_data[0]`` at slow: 2.767 ns in place of 2.635 ns).
+       The clock insertion arcs were still underated.
+     - serious
+     - The notes now tell the chip not to derate the block's instance, and
+       the views scale the insertion arcs like the clock-to-output arcs.
+       ``check-handoff`` compares the insertion of ``clk`` too.
+     - ``make check-handoff-1.2``; test case
+       ``handoff_outputs_without_derates.tcl``
+     - passed
+   * - T2
+     - The flow's timer reads port paths differently from sign-off. Our
+       sessions read the SDC before the parasitics, so the reference
+       register of each port budget is chosen on unannotated timing
+       (``u_ingest.in_data[268]`` hold 21 ps better than sign-off), and for
+       output ports the timer's branch of the SDC helper picks another
+       reference register than sign-off does (``cand_data[15]`` hold 54 ps
+       worse). Internal paths agree within 2 ps.
+     - moderate
+     - None in the layout: sign-off judges the port budgets. The
+       correlation script reads the parasitics first. The views are not
+       affected, since their arcs do not depend on the budgets' reference.
+     - Sign-off's slack and port budgets on both 1.2 layouts
+     - passed
+   * - T3
+     - The ECO keeps a change on the timer's estimate for the new nets and
+       never undoes a round whose routed result is worse, and it guards
+       only the pileup registers below 0.19 ns and the block's worst setup
+       and hold.
+     - moderate
+     - None: each round is routed and extracted before the next is judged,
+       and the release is judged by sign-off. Listed as a weakness.
+     - Sign-off of both 1.2 layouts with the release goals (setup +0.15 ns,
+       hold no worse than 1.1)
+     - passed
+   * - T4
+     - The first sign-off of the 1.2 layouts covered only slack, electrical
+       and frozen.
+     - moderate
+     - The release runs are whole sign-off runs.
+     - Runs R8 and E7
+     - passed
+   * - T5
+     - The views have no scan-shift model: the functional constraints hold
+       ``scan_en`` and ``test_mode`` and make the scan ports false paths.
+     - moderate
+     - None in this release; the integration notes say so.
+     - none
+     - open
+   * - T6
+     - ``check-handoff`` times in the same setup as the view writer, reads
+       the tables at the session's clock slew of 0 ns only, and skips the
+       ring, scan and reset ports.
+     - low
+     - None in this release. Listed as a weakness.
+     - none
+     - open
+   * - T7
+     - The ECO judges only the functional mode at slow and fast; shift
+       mode and the typical corner are not judged in the stage.
+     - low
+     - None needed in the stage: sign-off times both modes at three
+       corners.
+     - Sign-off slack of both 1.2 layouts in both modes at three corners
+     - passed
+   * - T8
+     - If no round routes, the stage and the router check would read a
+       report left by an earlier build, and the stage prints its router
+       violations without failing on them.
+     - low
+     - None in this release: the first round always routes on the 1.1
+       layouts, and ``check_route.py`` fails on any violation in CI.
+       Listed as a weakness.
+     - ``make ci-1.2``
+     - passed

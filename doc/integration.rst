@@ -12,9 +12,10 @@ delivered and the chip takes the one that matches its floorplan.
 Views
 -----
 
-``make handoff-1.0`` writes both revisions of release 1.0 under
-``build/handoff/base`` and ``build/handoff/eco``, and ``make handoff`` those
-of release 1.1 under ``build/r11/handoff`` (section Release 1.1). Each
+``make handoff`` writes both revisions of release 1.2 under
+``build/r12/handoff/base`` and ``build/r12/handoff/eco`` (section Release
+1.2), ``make handoff-1.1`` those of release 1.1 under ``build/r11/handoff``
+and ``make handoff-1.0`` those of release 1.0 under ``build/handoff``. Each
 holds:
 
 .. list-table::
@@ -38,7 +39,9 @@ holds:
        written in a session of its own from the functional constraints
        without their driving cells
    * - ``isolation_engine_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - Extracted parasitics, with capacitance scaled by 1.12, 1.0 and 0.88
+     - Extracted parasitics, with capacitance scaled by 1.12, 1.0 and 0.88.
+       From release 1.2 they are extracted as sign-off extracts them, and
+       before it by the router
    * - ``isolation_engine_func.sdc``, ``isolation_engine_shift.sdc``
      - Constraints of the two modes
    * - ``isolation_engine.pins``
@@ -106,13 +109,15 @@ The twelve SRAM clock pins are reached earlier than their capture
 registers on purpose (0.78 to 1.07 ns at slow), to meet the SRAMs' input
 hold. The chip sees no SRAM pin, so this needs nothing at the top.
 
-Note that the models carry the 5% on-chip variation of the functional
-constraints in their setup arcs but not in their clock-to-output arcs,
-which match the block's own timing without derates to within 2 ps
-(``make check-handoff``). The chip must derate the models' cells as it
-derates its own. Without that, a candidate output at slow arrives up to
-0.13 ns later than the model says (2.649 to 2.777 ns with the derates
-against 2.523 to 2.644 ns without, on R4's layout).
+From release 1.2 the models carry the block's 5% on-chip variation on every
+input and output arc: setup and hold at the inputs, and the late and early
+clock-to-output groups, which the chip reads for its late and early
+analysis. The chip must therefore not derate the block's cell again. Where
+its SDC derates cells globally, it sets ``set_timing_derate -cell_delay 1.0``
+on the block's instance, or the clock-to-output arcs are derated twice
+(2.767 ns in place of 2.635 ns for ``cand_data[0]`` at slow). The views of
+releases 1.0 and 1.1 still hold their clock-to-output arcs without the
+derates, up to 0.13 ns early at slow, and need the chip's own derate.
 
 Supply
 ------
@@ -253,4 +258,60 @@ With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and
 inputs must be tied to 0 in the chip's functional mode. The chain order,
 flop by flop, is written by the layout flow as ``scan_chains.txt`` beside
 the routed database, and both revisions have the same order.
+
+Release 1.2
+-----------
+
+Release 1.2 is a timing ECO on both 1.1 layouts, with the function of
+release 1.1. It resizes cells in place and adds buffers on the pileup paths
+inside the lanes: no cell moves, none is removed, the clock tree, pins and
+outline are those of 1.1, and the pin order and LEF pins stay byte for byte
+those of 1.0. ``make handoff`` writes its views under
+``build/r12/handoff``.
+
+The views are written from parasitics extracted as sign-off extracts them,
+by the same engine with the same rules and cut resistances, one SPEF a
+corner with capacitance scaled by 1.12 (slow), 1.0 (typ) and 0.88 (fast).
+The router's own extraction, from which the 1.0 and 1.1 views were written,
+gives 3% more capacitance and read the block's worst paths 0.06 to 0.13 ns
+slower than sign-off (run record "R8 and E7: release 1.2").
+
+.. list-table::
+   :header-rows: 1
+
+   * - View, slow corner
+     - Release 1.1
+     - Release 1.2
+   * - Minimum period of ``clk``, base / ECO revision
+     - 6.286 / 6.272 ns
+     - 6.079 / 6.080 ns
+   * - Setup at ``tower_data[0]``, rise
+     - -0.805 ns
+     - -0.763 ns
+   * - Late clock-to-output of the candidate outputs, base / ECO revision
+     - underated
+     - with the late derate, 0.085 to 0.090 / 0.105 to 0.123 ns later
+       than in 1.1
+   * - Early clock-to-output of the candidate outputs
+     - underated
+     - with the early derate, 0.12 to 0.13 ns earlier than in 1.1
+   * - Parasitics
+     - router's extraction, scaled
+     - sign-off's extraction, scaled
+
+At the fast corner the minimum period is 2.579 and 2.580 ns, and the
+clock-to-output arcs are 0.070 to 0.086 ns later than in 1.1.
+The insertion of ``clk`` in the models' clock tree groups carries the
+derates as well: 2.195 ns late and 0.683 ns early at slow, against 2.091 and
+0.719 ns without them. ``make check-handoff-1.2`` compares setup, hold,
+the late and early clock-to-output arcs of sampled ports and the insertion
+of ``clk`` with the block's derated timing at each corner, within 10 ps,
+and passes all 65 items of each revision. The chip needs no derate of its
+own on the block's arcs (section Timing at the boundary), and the minimum
+period no longer flags ``clk``.
+
+The models are those of the functional mode. They hold ``scan_en`` and
+``test_mode`` at 0 and have no arcs on the scan ports, so the chip's timing
+of scan shift has no view of the block: the block's own shift timing is
+signed off with ``isolation_engine_shift.sdc`` (10 ns budgets at 25 MHz).
 

@@ -176,6 +176,26 @@ follows the table.
      - n/a
      - 0
      - n/a
+   * - R8
+     - ``81edf3c``
+     - Release 1.2 base, timing ECO on R6's layout, release sign-off (DRC
+       main rules), clean clone
+     - +0.172
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.61
+   * - E7
+     - ``81edf3c``
+     - Release 1.2 ECO revision, timing ECO on E5's layout, release
+       sign-off (DRC main rules), clean clone
+     - +0.171
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.61
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's
@@ -194,3 +214,4 @@ Records
 * :doc:`r4_e2_reset_tree`
 * :doc:`r5_e3_release`
 * :doc:`r6_e5_release_1_1`
+* :doc:`r8_e7_release_1_2`

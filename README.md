@@ -8,13 +8,101 @@ sends the eight highest-ET candidates to the output serializer. It is one flat
 hard block, `isolation_engine`, in IHP SG13G2 with twelve 64 x 64 SRAMs and
 about 118,000 cells, and it has a second revision by ECO that moves the
 candidate pins to the north edge. Release 1.1 rounds the pileup correction
-to nearest, by a functional ECO on both routed revisions.
+to nearest, by a functional ECO on both routed revisions, and release 1.2
+puts setup margin back on its paths by a timing ECO, with timing views that
+carry the block's on-chip variation.
 
 ![Routed layout](runs/final.png)
 
 The picture is the routed base layout of run R4 (commit `9cc8d9e`): the SRAM
 pairs on the west, the ingest column with the keep-out, the six lanes and the
 output strip on the east edge.
+
+## Release 1.2
+
+Release 1.2 keeps the function of release 1.1 and closes what its hand-off
+left open: setup margin on the pileup paths, and timing models that meet
+the clock and carry the block's on-chip variation. It is a timing ECO,
+`flow/timing_eco.tcl`, on each routed 1.1 layout. We first correlated the
+flow's, the views' and sign-off's timing on the worst paths: the flow's
+timer agrees with sign-off within 2 ps on the block's own paths when it
+reads sign-off's parasitics, and the difference came from the router's
+extraction, which reads 3% more capacitance. So the ECO and the views now use parasitics extracted as
+sign-off extracts them (`flow/extract.tcl`). On those, the ECO sizes cells
+of the pileup paths in place and hangs the other loads of critical drivers
+that cannot grow on new buffers (run record "R8 and E7: release 1.2").
+
+Release 1.2 delivers both revisions, **signed off**. Its figures are those
+of runs R8 (base) and E7 (ECO revision) at commit `81edf3c`: a clean clone
+with an empty build folder, built by `make -j2` (18 min, every 1.0, 1.1
+and 1.2 DEF byte for byte as in the working build) and judged by `make
+signoff SIGNOFF_FLAGS=--release` (74 min), which gave SIGNOFF PASS under
+the release bars on both 1.2 layouts (31 checks each, among them the frozen
+check against the 1.1 layout and the release targets as goals), with
+`signoff/pending` empty. The same target first checked that the 1.0 and
+1.1 layouts came out byte for byte as released, and our own checks passed
+on both 1.2 layouts. `make handoff` and `make check-handoff-1.2` followed
+in the same clone (130 of 130 items, and models byte for byte those of
+the working build). CI passed on a clean clone of
+`81edf3c` with an empty home folder in 64 minutes, while the release
+sign-off shared the machine; its 1.2 part took 17 of them. Later commits
+change only documents and records.
+
+| Target | Release 1.2 bar | Base (R8) | ECO revision (E7) |
+| --- | --- | --- | --- |
+| Setup at slow, both modes | +0.15 ns on every path in `func` | +0.172 ns (func), +3.61 ns (shift) | +0.171 ns (func), +3.61 ns (shift) |
+| Pileup paths, setup at slow | +0.15 ns in sign-off and in the views' timing | +0.184 ns (1.1: +0.078 ns) | +0.191 ns (1.1: +0.070 ns) |
+| Hold at every corner | no worse than 1.1 (+0.0437 ns at fast) | +0.0437 ns at fast | +0.0437 ns at fast |
+| Timing ECO size | at most 1% of instances added, removed or resized | 9 added, 24 resized (0.02%), none removed or moved | 5 added, 19 resized (0.02%), none removed or moved |
+| Clock tree | no clock-tree cell touched | unchanged (frozen check) | unchanged (frozen check) |
+| Exceptions | no new multicycle or false path | 18, as in 1.1 | 18, as in 1.1 |
+| Minimum period of `clk` in the views, slow | at most 6.20 ns | 6.079 ns (1.1: 6.286 ns) | 6.080 ns (1.1: 6.272 ns) |
+| Views' arcs | carry the block's on-chip variation | 65 of 65 items of `check-handoff-1.2` | 65 of 65 items |
+| Power on the workload | within 1% of 1.1 | 135.08 mW (1.1: 135.08) | 135.13 mW (1.1: 135.13) |
+| Static IR drop | within 1% of 1.1 | 0.087% (1.05 mV), as 1.1 | 0.087% (1.05 mV), as 1.1 |
+| Wire length | | 10.183 m (1.1: 10.182) | 10.266 m (1.1: 10.266) |
+
+Closed in this release:
+
+- The setup margin of the pileup paths, now +0.184 and +0.191 ns in
+  sign-off, from +0.078 and +0.070 ns; the block's worst paths are again
+  the seed and sorter paths of 1.0.
+- The timing models: the minimum period of `clk` at slow is 6.079 ns (base)
+  and 6.080 ns (ECO revision), from 6.286 and 6.272 ns, and every input and
+  output arc carries the 5% on-chip variation, so the chip no longer
+  derates the block (integration notes, section Release 1.2).
+  `make check-handoff-1.2` compares each sampled arc with the block's
+  derated timing at every corner within 10 ps, and fails on views without
+  the derates (test case `handoff_outputs_without_derates.tcl`).
+- The flow's reports now time the 1.2 layouts on sign-off's extraction, so
+  their slack on the block's own paths is sign-off's within 2 ps.
+- Release 1.1 and 1.0 still rebuild from this checkout byte for byte
+  (`make check-release-1.1`, `make check-release-1.0`), and `make
+  signoff-1.1`, `make handoff-1.1`, `make signoff-1.0` and `make
+  handoff-1.0` judge and deliver them again.
+
+Open, or measured only in part:
+
+- At the candidate outputs the flow's timer reads 0.13 to 0.15 ns less
+  setup and 0.05 ns less hold than sign-off, even on sign-off's
+  parasitics, because the SDC helper that counts port budgets from the
+  mean clock arrival chooses another reference register under it. That
+  errs on the safe side, and the views' arcs do not depend on it.
+- The ECO keeps a change on the timer's estimate of a net that is not yet
+  routed, and undoes no round whose routed result is worse; sign-off
+  judged the result.
+- The views are those of the functional mode: the scan ports have no arcs.
+  `make check-handoff-1.2` reads the tables at the session's clock slew
+  only, and does not compare the ring, scan and reset ports.
+- The chip must not apply its own cell derate to the block's instance,
+  which would derate the clock-to-output arcs twice.
+- The DRC deck's extra rules, which a release leaves out, were not run on
+  the 1.2 layouts.
+- CI was timed only beside a whole sign-off run (64 minutes). Alone, we
+  expect about 38 minutes with the 1.2 stage, above the aim of 30.
+- Everything listed as open under Release 1.1 and 1.0 below still holds,
+  except the pileup margin and the two timing-model items that this
+  release closes.
 
 ## Release 1.1
 
@@ -34,6 +122,11 @@ on both 1.1 layouts. `make handoff` and `make check-handoff BUILD=build/r11`
 (58 items) followed (run record "R6 and E5: release 1.1"). Later commits
 add the target `check-handoff-1.1` and change only documents and records;
 CI passed on a clean clone of `d8eb09b`.
+
+Release 1.1 still builds from this checkout: `make release-1.1` rebuilds
+both 1.1 layouts byte for byte (`make check-release-1.1` compares their DEFs
+with the hashes of R6 and E5), `make signoff-1.1` judges them again and
+`make handoff-1.1` writes their views as released.
 
 | Target | Specification | Base (R6) | ECO revision (E5) |
 | --- | --- | --- | --- |
@@ -74,12 +167,12 @@ Open, or measured only in part:
 
 - The pileup paths are now the block's worst setup paths. Their margin is
   +0.078 and +0.070 ns in sign-off, and 0.002 and 0.015 ns in the flow's
-  own timing, which reads them about 0.07 ns worse.
+  own timing, which reads them about 0.07 ns worse. Closed in release 1.2.
 - The timing models' minimum period of `clk` rose to 6.286 ns at slow (base)
   and 6.272 ns (ECO revision), above the 6.25 ns period, because the views
   are timed with the most pessimistic of our extractions (integration
   notes, section Release 1.1). A chip timing run that checks it will flag
-  `clk`.
+  `clk`. Closed in release 1.2.
 - Events reach a median of 252 at most, so the largest pileup that the bench
   can drive is 2,008, not the register's 2,032.
 - Everything listed as open under Release 1.0 below holds for 1.1 too.
@@ -126,8 +219,8 @@ Open, or measured only in part:
 - Sign-off's DRC does not check density. The block has no metal fill, so
   density is left to the chip's fill and its DRC.
 - The timing models' clock-to-output arcs carry no on-chip variation, up to
-  0.13 ns at slow, so the chip must derate them (integration notes, section
-  Timing at the boundary).
+  0.13 ns at slow, so the chip must derate the 1.0 and 1.1 views (closed in
+  release 1.2, whose views carry it).
 - Seven mutants survive in sign-off's draw, each argued unobservable at the
   ports in the verification document. The draw passes its bar (27 of 30 and
   16 of 20 caught).
@@ -166,9 +259,9 @@ Open, or measured only in part:
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
-| `flow/` | One Tcl script per layout stage, with `settings.tcl`, the ECO, the functional ECO of release 1.1 and the hand-off views |
+| `flow/` | One Tcl script per layout stage, with `settings.tcl`, the ECO, the functional ECO of release 1.1, the timing ECO of release 1.2 with its extraction, and the hand-off views |
 | `eco/` | Release 1.1: the RTL change as a patch, and the gate modules of the functional ECO with their constraints |
-| `scripts/` | Our own checks: floorplan, flow, slack, scan, clock tree, current density, hand-off views, and the fanout tree report |
+| `scripts/` | Our own checks: floorplan, flow, slack, scan, clock tree, current density, hand-off views, the fanout tree report, and the timing correlation of release 1.2 |
 | `signoff/` | Sign-off configurations of both revisions, the locked limits and the open items |
 | `doc/` | Specification, interface, integration notes, design review, verification |
 | `runs/` | Table of runs and a record of each that decided something |
@@ -185,12 +278,12 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make` | Synthesis, every layout stage of the base revision and the ECO, and the functional ECO of release 1.1 on both, each redone when the content of its inputs changes |
+| `make` | Synthesis, every layout stage of the base revision and the ECO, the functional ECO of release 1.1 and the timing ECO of release 1.2 on both, each redone when the content of its inputs changes (`make -j2` runs the two revisions' ECOs side by side) |
 | `make sim`, `make sim-1.1` | The testbench's runs in Verilator on the 1.0 and the 1.1 RTL |
-| `make ci` | The test command: what CI runs on every landing (27 minutes from a clean clone of `d8eb09b` with an empty home folder on this machine, beside a DRC run) |
-| `make signoff` | Release 1.1: the 1.0 layouts against their release hashes, then the whole sign-off run of each 1.1 revision and our own checks on it. `SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.0` judges the 1.0 layouts |
-| `make handoff`, `make handoff-1.0` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions of release 1.1 (`build/r11/handoff`) or 1.0 (`build/handoff`) |
-| `make check-handoff` | The 1.0 views against the layouts and the block's own timing at each corner; `make check-handoff-1.1` the 1.1 views |
+| `make ci` | The test command: what CI runs on every landing (64 minutes from a clean clone of `81edf3c` with an empty home folder on this machine, beside a whole sign-off run; 27 minutes before release 1.2 without one) |
+| `make signoff` | Release 1.2: the 1.0 and 1.1 layouts against their release hashes, then the whole sign-off run of each 1.2 revision and our own checks on it. `SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.1` and `make signoff-1.0` judge the earlier layouts |
+| `make handoff`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions of release 1.2 (`build/r12/handoff`), 1.1 (`build/r11/handoff`) or 1.0 (`build/handoff`) |
+| `make check-handoff-1.2` | The 1.2 views against the layouts and the block's own derated timing at each corner; `make check-handoff-1.1` and `make check-handoff` the 1.1 and 1.0 views |
 | `make report-trees` | Every net over 64 sinks with its buffers, depth and sink arrivals (`runs/r4_fanout_trees.csv`) |
 
 Open items stand in `signoff/pending`, each with its figure and reason.
