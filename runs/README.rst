@@ -177,7 +177,7 @@ follows the table.
      - 0
      - n/a
    * - R8
-     - ``81edf3c``
+     - ``81edf3c`` (built at ``ab9506b``)
      - Release 1.2 base, timing ECO on R6's layout, release sign-off (DRC
        main rules), clean clone
      - +0.172
@@ -187,7 +187,7 @@ follows the table.
      - 0
      - 2.61
    * - E7
-     - ``81edf3c``
+     - ``81edf3c`` (built at ``ab9506b``)
      - Release 1.2 ECO revision, timing ECO on E5's layout, release
        sign-off (DRC main rules), clean clone
      - +0.171

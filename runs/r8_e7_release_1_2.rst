@@ -855,8 +855,10 @@ Results
 -------
 
 Runs R8 and E7 are the release runs of commit ``81edf3c``: a clean clone
-with an empty build folder, built by ``make -j2`` in 18 minutes and judged
-by ``make signoff SIGNOFF_FLAGS=--release`` in 74 minutes. The clone built
+of ``ab9506b`` with an empty build folder, built by ``make -j2`` in 18
+minutes, then brought to ``81edf3c``, which changed only the views'
+scripts, so that ``make`` rebuilt nothing, and judged by ``make signoff
+SIGNOFF_FLAGS=--release`` in 74 minutes. The clone built
 both 1.0 layouts and both 1.1 layouts byte for byte as released (DEF
 hashes ``dc03c327``, ``e6503ac4``, ``64d6bc0a``, ``34d6e1cf``, checked by
 ``make check-release-1.0`` and ``check-release-1.1``) and both 1.2 layouts
@@ -976,5 +978,6 @@ Not done
 - No layout picture of 1.2 was committed: at the scale of ``final.png`` its
   14 buffers and 43 resized cells over both revisions cannot be told from
   1.1.
-- CI was not timed alone. With the 1.2 stage we expect about 38 minutes,
-  above the 27 of release 1.1.
+- CI was not brought back to 30 minutes: on a clean clone of ``319b4e2``
+  it passed in 34, beside a DRC run on one core, against 27 for release
+  1.1.

@@ -34,19 +34,21 @@ that cannot grow on new buffers (run record "R8 and E7: release 1.2").
 
 Release 1.2 delivers both revisions, **signed off**. Its figures are those
 of runs R8 (base) and E7 (ECO revision) at commit `81edf3c`: a clean clone
-with an empty build folder, built by `make -j2` (18 min, every 1.0, 1.1
-and 1.2 DEF byte for byte as in the working build) and judged by `make
-signoff SIGNOFF_FLAGS=--release` (74 min), which gave SIGNOFF PASS under
+of `ab9506b` with an empty build folder, built by `make -j2` (18 min, every
+1.0, 1.1 and 1.2 DEF byte for byte as in the working build), brought to
+`81edf3c`, whose changes were to the views' scripts only, so that `make`
+then rebuilt nothing, and judged by `make signoff SIGNOFF_FLAGS=--release`
+(74 min), which gave SIGNOFF PASS under
 the release bars on both 1.2 layouts (31 checks each, among them the frozen
 check against the 1.1 layout and the release targets as goals), with
 `signoff/pending` empty. The same target first checked that the 1.0 and
 1.1 layouts came out byte for byte as released, and our own checks passed
 on both 1.2 layouts. `make handoff` and `make check-handoff-1.2` followed
 in the same clone (130 of 130 items, and models byte for byte those of
-the working build). CI passed on a clean clone of
-`81edf3c` with an empty home folder in 64 minutes, while the release
-sign-off shared the machine; its 1.2 part took 17 of them. Later commits
-change only documents and records.
+the working build). CI passed on clean clones with an empty home folder of
+`81edf3c` (64 minutes, beside the release sign-off) and of `319b4e2` (34
+minutes, beside a DRC run on one core). Later commits change only documents
+and records.
 
 | Target | Release 1.2 bar | Base (R8) | ECO revision (E7) |
 | --- | --- | --- | --- |
@@ -98,8 +100,7 @@ Open, or measured only in part:
   which would derate the clock-to-output arcs twice.
 - The DRC deck's extra rules, which a release leaves out, were not run on
   the 1.2 layouts.
-- CI was timed only beside a whole sign-off run (64 minutes). Alone, we
-  expect about 38 minutes with the 1.2 stage, above the aim of 30.
+- CI takes 34 minutes with the 1.2 stage, above the aim of 30.
 - Everything listed as open under Release 1.1 and 1.0 below still holds,
   except the pileup margin and the two timing-model items that this
   release closes.
@@ -280,7 +281,7 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 | --- | --- |
 | `make` | Synthesis, every layout stage of the base revision and the ECO, the functional ECO of release 1.1 and the timing ECO of release 1.2 on both, each redone when the content of its inputs changes (`make -j2` runs the two revisions' ECOs side by side) |
 | `make sim`, `make sim-1.1` | The testbench's runs in Verilator on the 1.0 and the 1.1 RTL |
-| `make ci` | The test command: what CI runs on every landing (64 minutes from a clean clone of `81edf3c` with an empty home folder on this machine, beside a whole sign-off run; 27 minutes before release 1.2 without one) |
+| `make ci` | The test command: what CI runs on every landing (34 minutes from a clean clone of `319b4e2` with an empty home folder on this machine, beside a DRC run on one core) |
 | `make signoff` | Release 1.2: the 1.0 and 1.1 layouts against their release hashes, then the whole sign-off run of each 1.2 revision and our own checks on it. `SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.1` and `make signoff-1.0` judge the earlier layouts |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions of release 1.2 (`build/r12/handoff`), 1.1 (`build/r11/handoff`) or 1.0 (`build/handoff`) |
 | `make check-handoff-1.2` | The 1.2 views against the layouts and the block's own derated timing at each corner; `make check-handoff-1.1` and `make check-handoff` the 1.1 and 1.0 views |
