@@ -975,9 +975,9 @@ Not done
 
 - The DRC deck's extra rules, which a release leaves out, ran afterwards
   in sign-off's DRC check alone on R8's layout in the same clone (run R9):
-  862 rules, no marker, in 65 minutes. They were not run on E7's layout
-  before this record, since two such runs do not fit the machine's memory
-  side by side.
+  862 rules, no marker, in 65 minutes, and then on E7's layout (run E8),
+  862 rules, no marker, in 66 minutes, one after the other, since two such
+  runs do not fit the machine's memory side by side.
 - No layout picture of 1.2 was committed: at the scale of ``final.png`` its
   14 buffers and 43 resized cells over both revisions cannot be told from
   1.1.

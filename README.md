@@ -98,9 +98,8 @@ Open, or measured only in part:
   only, and does not compare the ring, scan and reset ports.
 - The chip must not apply its own cell derate to the block's instance,
   which would derate the clock-to-output arcs twice.
-- The DRC deck's extra rules, which a release leaves out, passed on the
-  base layout (run R9, 862 rules, no marker); on the ECO revision's layout
-  they were not run.
+- The DRC deck's extra rules, which a release leaves out, passed on both
+  1.2 layouts afterwards (runs R9 and E8, 862 rules, no marker).
 - CI takes 34 minutes with the 1.2 stage, above the aim of 30.
 - Everything listed as open under Release 1.1 and 1.0 below still holds,
   except the pileup margin and the two timing-model items that this
