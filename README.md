@@ -78,6 +78,8 @@ Closed in this release:
   the derates (test case `handoff_outputs_without_derates.tcl`).
 - The flow's reports now time the 1.2 layouts on sign-off's extraction, so
   their slack on the block's own paths is sign-off's within 2 ps.
+- The DRC deck's extra rules, which a release leaves out, passed on both
+  1.2 layouts afterwards (runs R9 and E8, 862 rules, no marker).
 - Release 1.1 and 1.0 still rebuild from this checkout byte for byte
   (`make check-release-1.1`, `make check-release-1.0`), and `make
   signoff-1.1`, `make handoff-1.1`, `make signoff-1.0` and `make
@@ -98,8 +100,6 @@ Open, or measured only in part:
   only, and does not compare the ring, scan and reset ports.
 - The chip must not apply its own cell derate to the block's instance,
   which would derate the clock-to-output arcs twice.
-- The DRC deck's extra rules, which a release leaves out, passed on both
-  1.2 layouts afterwards (runs R9 and E8, 862 rules, no marker).
 - CI takes 34 minutes with the 1.2 stage, above the aim of 30.
 - Everything listed as open under Release 1.1 and 1.0 below still holds,
   except the pileup margin and the two timing-model items that this
