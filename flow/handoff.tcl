@@ -1,13 +1,21 @@
 # Hand-off views of a revision's layout (HANDOFF_REVISION base or eco):
-# timing model and parasitics of one corner (HANDOFF_CORNER), or the LEF
-# abstract and pin order (HANDOFF_CORNER empty). Each corner is written in a
-# session of its own, since with several corners loaded a model can take the
-# delays of another.
+# timing model and parasitics of one corner (HANDOFF_CORNER) in the
+# functional or scan shift mode (HANDOFF_MODE func or shift), or the LEF
+# abstract and pin order (HANDOFF_CORNER empty). Each corner and mode is
+# written in a session of its own, since with several corners loaded a model
+# can take the delays of another.
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 set corner $::env(HANDOFF_CORNER)
 set ::revision $::env(HANDOFF_REVISION)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) ne "" ? $::env(HANDOFF_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "no such mode $mode, only func and shift"
+}
+if {$mode eq "shift" && $corner eq ""} {
+  error "the shift mode has timing models only: set HANDOFF_CORNER"
+}
 set layout [dict get {base final eco eco} $::revision]
 set handoff_dir $build_dir/handoff/$::revision
 file mkdir $handoff_dir
@@ -83,19 +91,36 @@ if {$corner eq ""} {
 }
 
 # Timing model and parasitics of one corner
-# The model is written from the functional constraints without their
-# driving cells, which would otherwise be counted into every arc.
-set sdc_in [open constraints/func.sdc]
-set sdc_out [open $handoff_dir/timing_model.sdc w]
+# The model is written from its mode's constraints without their driving
+# cells, which would otherwise be counted into every arc.
+set model_sdc [dict get {func timing_model.sdc shift timing_model_shift.sdc} $mode]
+set sdc_in [open constraints/$mode.sdc]
+set sdc_out [open $handoff_dir/$model_sdc w]
+set held_controls 0
 foreach line [split [read $sdc_in] \n] {
-  if {![string match "set_driving_cell *" $line]} {
-    puts $sdc_out $line
+  if {[string match "set_driving_cell *" $line]} {
+    continue
   }
+  if {$mode eq "shift" && [string match "set_case_analysis *" $line]} {
+    if {$line ne "set_case_analysis 1 \[get_ports {scan_en test_mode}\]"} {
+      error "constraints/shift.sdc: unexpected case analysis '$line'"
+    }
+    incr held_controls
+    puts $sdc_out "# The model leaves scan_en free, so that it carries the setup and hold of"
+    puts $sdc_out "# scan_en at the scan flops, against which the chip times the switch"
+    puts $sdc_out "# between shift and capture. Its arcs and minimum period then include the"
+    puts $sdc_out "# capture paths, timed at the shift clock. test_mode stays high."
+    set line "set_case_analysis 1 \[get_ports test_mode\]"
+  }
+  puts $sdc_out $line
 }
 close $sdc_in
 close $sdc_out
+if {$mode eq "shift" && $held_controls != 1} {
+  error "constraints/shift.sdc: $held_controls case analyses of scan_en and test_mode, not one"
+}
 set ::clock_tree_built 1
-read_sdc $handoff_dir/timing_model.sdc
+read_sdc $handoff_dir/$model_sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
@@ -104,14 +129,20 @@ set_propagated_clock [all_clocks]
 # in its capacitance unit, and it is copied as it is. Earlier layouts have
 # only the router's extraction, which is scaled here as before, so that
 # their views are written as released.
+# The shift model reads the corner's SPEF that the functional session has
+# handed off, so that both modes are timed on one file.
 set spef $handoff_dir/${top_module}_$corner.spef
 set signoff_spef $pnr_dir/parasitics/${layout}_$corner.spef
 set signoff_parasitics [expr {[info exists ::env(HANDOFF_PARASITICS)] && $::env(HANDOFF_PARASITICS) eq "extracted"}]
 if {$signoff_parasitics && ![file exists $signoff_spef]} {
   error "$signoff_spef is missing"
 }
-file delete $spef
-if {$signoff_parasitics} {
+if {$mode eq "shift"} {
+  if {![file exists $spef]} {
+    error "$spef is missing: write the functional views of the $corner corner first"
+  }
+} elseif {$signoff_parasitics} {
+  file delete $spef
   # A stream copy, since file copy would copy a symbolic link as a link
   set in [open $signoff_spef rb]
   set out [open $spef wb]
@@ -119,12 +150,14 @@ if {$signoff_parasitics} {
   close $in
   close $out
 } else {
+  file delete $spef
   scale_spef_capacitance $pnr_dir/$layout.spef $spef $capacitance_scale
 }
 read_spef $spef
 
-set model $handoff_dir/${top_module}_$corner.lib
-write_timing_model -library_name ${top_module}_$corner $model
+set library [dict get [list func ${top_module}_$corner shift ${top_module}_shift_$corner] $mode]
+set model $handoff_dir/$library.lib
+write_timing_model -library_name $library $model
 if {!$signoff_parasitics} {
   exit
 }

@@ -5,6 +5,7 @@ set revision [expr {[info exists ::env(HANDOFF_REVISION)] ? $::env(HANDOFF_REVIS
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
 set views_root [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build_dir/handoff"}]
 set views_dir $views_root/$revision
+set mode [expr {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) ne "" ? $::env(HANDOFF_MODE) : "func"}]
 
 # Corners as the hand-off names them, with the SRAM's own fast temperature
 # and the capacitance scale of the corner's parasitics
@@ -13,7 +14,7 @@ set corner_files {
   typ {typ_1p20V_25C typ_1p20V_25C 1.0}
   fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
 }
-set label [string trim "$revision $corner"]
+set label [string trim "$revision $corner [expr {$mode eq "func" ? "" : $mode}]"]
 if {![dict exists {base final eco eco} $revision]} {
   puts "FAIL $label: no such revision, only base and eco"
   exit 1
@@ -22,9 +23,15 @@ if {$corner ne "" && ![dict exists $corner_files $corner]} {
   puts "FAIL $label: no such corner, only [join [dict keys $corner_files] {, }]"
   exit 1
 }
+if {$mode ni {func shift} || ($mode eq "shift" && $corner eq "")} {
+  puts "FAIL $label: no such mode, only func and, with a corner, shift"
+  exit 1
+}
 set database $pnr_dir/[dict get {base final eco eco} $revision].odb
 set lef_file $views_dir/$top_module.lef
 set pin_file $views_dir/$top_module.pins
+set liberty_file $views_dir/[dict get [list func ${top_module}_$corner shift ${top_module}_shift_$corner] $mode].lib
+set model_sdc $views_dir/[dict get {func timing_model.sdc shift timing_model_shift.sdc} $mode]
 
 set failed 0
 proc result {ok text} {
@@ -49,8 +56,8 @@ proc faults_text {faults} {
 if {$corner eq ""} {
   set needed [list $lef_file $pin_file $database]
 } else {
-  set needed [list $lef_file $database $views_dir/${top_module}_$corner.lib \
-    $views_dir/${top_module}_$corner.spef $views_dir/timing_model.sdc]
+  set needed [list $lef_file $database $liberty_file $views_dir/${top_module}_$corner.spef $model_sdc \
+    constraints/$mode.sdc]
 }
 set missing [lmap path $needed {expr {[file exists $path] ? [continue] : $path}}]
 if {[llength $missing] > 0} {
@@ -543,17 +550,6 @@ proc liberty_arcs {text templates pin} {
   return $arcs
 }
 
-proc find_arc {arcs type early} {
-  set found [lmap arc $arcs {
-    set related [expr {[string match *_clock_tree_path $type] ? "" : "clk"}]
-    expr {[dict get $arc related] eq $related && [dict get $arc type] eq $type && [dict get $arc early] == $early ? $arc : [continue]}
-  }]
-  if {[llength $found] != 1} {
-    error "[llength $found] $type arcs from clk"
-  }
-  return [lindex $found 0]
-}
-
 proc interpolate {axis values x} {
   set count [llength $axis]
   if {$count == 1} {
@@ -596,7 +592,6 @@ proc table_value {arc kind point} {
   return [interpolate $first_axis $column [dict get $point $first]]
 }
 
-set liberty_file $views_dir/${top_module}_$corner.lib
 set file [open $liberty_file]
 set liberty [read $file]
 close $file
@@ -613,27 +608,87 @@ set temperature ?
 regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $liberty -> voltage
 regexp {nom_temperature\s*:\s*([-0-9.]+)\s*;} $liberty -> temperature
 
-# Ports sampled from the LEF: first, middle and last bit of each bus, and
-# the valid strobe
-proc sample_bits {pins bus} {
-  set bits [lsort -integer [lmap pin $pins {expr {[regexp "^$bus\\\[(\[0-9\]+)\\\]\$" $pin -> bit] ? $bit : [continue]}}]]
-  if {[llength $bits] == 0} {
-    return {}
-  }
-  set picked [lsort -unique -integer [list [lindex $bits 0] [lindex $bits [expr {[llength $bits] / 2}]] [lindex $bits end]]]
-  return [lmap bit $picked {format "%s\[%d\]" $bus $bit}]
-}
+# Model pins and their timing groups
 set lef_pins [signal_pins $abstract]
-set inputs [concat [sample_bits $lef_pins tower_data] [lsearch -all -inline -exact $lef_pins tower_valid]]
-set outputs [concat [lsearch -all -inline -exact $lef_pins cand_valid] [sample_bits $lef_pins cand_data]]
 if {[llength [dict get $abstract unparsed]] > 0} {
   puts "FAIL $label: $lef_file not read, [faults_text [dict get $abstract unparsed]]"
   exit 1
 }
-if {[llength $inputs] < 2 || [llength $outputs] < 2} {
-  puts "FAIL $label: no tower_data or cand_data bus in $lef_file"
-  exit 1
+set model_pins [lmap {match pin} [regexp -all -inline {\n\s*pin\s*\(\s*"?([^"()]+?)"?\s*\)\s*\{} $liberty] {set pin}]
+set pin_faults {}
+set directions {}
+set pin_arcs {}
+foreach pin $model_pins {
+  if {[catch {liberty_pin $liberty $pin} body]} {
+    lappend pin_faults "$pin: $body"
+    continue
+  }
+  if {![regexp {direction\s*:\s*(input|output)\s*;} $body -> direction]} {
+    lappend pin_faults "$pin: neither input nor output"
+    continue
+  }
+  if {[catch {liberty_arcs $liberty $templates $pin} arcs]} {
+    lappend pin_faults "$pin: $arcs"
+    continue
+  }
+  dict set directions $pin $direction
+  dict set pin_arcs $pin $arcs
 }
+foreach pin $lef_pins {
+  if {$pin ni $model_pins} {
+    lappend pin_faults "$pin in the LEF only"
+  }
+}
+foreach pin $model_pins {
+  if {$pin ni $lef_pins} {
+    lappend pin_faults "$pin in the model only"
+  }
+}
+set counts [lmap direction {input output} {
+  format "%d %ss" [llength [lsearch -all -exact [dict values $directions] $direction]] $direction
+}]
+result [expr {[llength $pin_faults] == 0}] "$label model pins: [expr {[llength $pin_faults] == 0 ? \
+  "[join $counts { and }], as the LEF's signal pins" : [faults_text $pin_faults]}]"
+
+# Model constraints
+# The model SDC must be the mode's own SDC without its driving cells, and in
+# shift with scan_en left free. The driving cells set the inputs' slew at
+# one of the compared points below.
+proc sdc_lines {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  return [lmap line $lines {expr {[regexp {^\s*(#|$)} $line] ? [continue] : [string trim $line]}}]
+}
+set driving_cells {}
+set expected {}
+foreach line [sdc_lines constraints/$mode.sdc] {
+  if {[string match "set_driving_cell *" $line]} {
+    lappend driving_cells $line
+    continue
+  }
+  if {$mode eq "shift" && $line eq "set_case_analysis 1 \[get_ports {scan_en test_mode}\]"} {
+    set line "set_case_analysis 1 \[get_ports test_mode\]"
+  }
+  lappend expected $line
+}
+set model_lines [sdc_lines $model_sdc]
+set sdc_faults {}
+for {set index 0} {$index < max([llength $expected], [llength $model_lines])} {incr index} {
+  if {[lindex $expected $index] ne [lindex $model_lines $index]} {
+    lappend sdc_faults "statement [expr {$index + 1}] is '[lindex $model_lines $index]', not '[lindex $expected $index]'"
+    break
+  }
+}
+if {[llength $driving_cells] == 0} {
+  lappend sdc_faults "constraints/$mode.sdc sets no driving cell"
+}
+set freed [expr {$mode eq "shift" ? ", with scan_en left free" : ""}]
+result [expr {[llength $sdc_faults] == 0}] "$label model SDC: [expr {[llength $sdc_faults] == 0 ? \
+  "[file tail $model_sdc] is constraints/$mode.sdc without its [llength $driving_cells] set_driving_cell line$freed" : \
+  [faults_text $sdc_faults]}]"
+set loads_line [lsearch -all -inline -glob $model_lines "set_load *"]
+set derate_lines [lsearch -all -inline -glob $model_lines "set_timing_derate *"]
 
 # Session of this corner alone
 lassign [dict get $corner_files $corner] cell_corner sram_corner capacitance_scale
@@ -642,7 +697,7 @@ read_liberty $sram_dir/lib/${sram_cell}_$sram_corner.lib
 read_db $database
 set ::revision $revision
 set ::clock_tree_built 1
-read_sdc $views_dir/timing_model.sdc
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 set view_spef $views_dir/${top_module}_$corner.spef
 read_spef $view_spef
@@ -688,49 +743,62 @@ if {$signoff_parasitics} {
 
 # Tolerance
 # Reading the model's tables as STA reads them, and the early groups' own
-# minimum over rise and fall paths, leave the model within 2 ps of the
-# session's timing. The 5% derates move each compared arc by 5% of the
+# minimum over rise and fall paths, leave the model within 3 ps of the
+# session's timing at every compared point, the linear reading between
+# table points included. The 5% derates move each compared arc by 5% of the
 # block's delays in it, 50 ps or more even at the fast corner, so a window
 # of 10 ps fails a model that lost them or applied them twice. The derate
 # line below measures that effect in every run.
 set tolerance 0.010
-proc within {measured model} {
-  global tolerance
-  return [expr {abs($measured - $model) <= $tolerance}]
-}
 
-# Block timing at the sampled ports, in ns
-# An input's requirement is that of its worst register check: for setup
-# the data delay from the port to D plus the setup time, less the capture
-# clock's arrival at the register, and for hold the clock's arrival plus
-# the hold time, less the data delay. The port's own arrival (its budget
-# from the reference register) is taken off.
+# Block timing, in ns
+# An input's requirement is that of its worst register check of each clock:
+# for setup (and recovery) the data delay from the port to the pin plus the
+# check's margin, less the capture clock's delay from its own port, and for
+# hold (and removal) the clock's delay plus the margin, less the data delay.
+# Both delays are taken from the port, so the port's budget and its driving
+# cell stay out. This is what the model holds, including for a reset whose
+# bound ignores the clock latency in the SDC.
+set inputs [lmap pin $model_pins {expr {[dict get $directions $pin] eq "input" ? $pin : [continue]}}]
+set outputs [lmap pin $model_pins {expr {[dict get $directions $pin] eq "output" ? $pin : [continue]}}]
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+set through {}
 proc input_requirements {ports} {
+  global through
   set requirements {}
   foreach port $ports {
     foreach {check bound} {setup max hold min} {
       foreach edge {rise fall} {
-        set start [get_property [sta::find_pin $port] arrival_${bound}_$edge]
-        set worst ""
         foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $bound \
             -group_path_count 100 -endpoint_path_count 1] {
-          if {![string is double -strict $start] || abs($start) > 1e3 || ![$end is_check] \
-              || [get_name [$end target_clk]] ne "clk"} {
+          if {[$end is_unconstrained]} {
             continue
           }
-          set data [expr {[$end data_arrival_time] * 1e9 - $start}]
-          set clock [expr {[$end target_clk_delay] * 1e9}]
+          if {[$end is_output_delay]} {
+            dict set through $port [get_full_name [$end pin]]
+            continue
+          }
+          if {[$end check_role] ni {setup recovery hold removal} || [catch {get_name [$end target_clk]} clock]} {
+            continue
+          }
+          set data_path [$end path]
+          set clock_path [$end target_clk_path]
+          set data [expr {([$data_path arrival] - [[$data_path start_path] arrival]) * 1e9}]
+          set delay [expr {([$clock_path arrival] - [[$clock_path start_path] arrival]) * 1e9}]
           set margin [expr {[$end margin] * 1e9}]
-          set requirement [expr {$check eq "setup" ? $data + $margin - $clock : $clock + $margin - $data}]
-          if {$worst eq "" || $requirement > $worst} {
-            set worst $requirement
+          set requirement [expr {$check eq "setup" ? $data + $margin - $delay : $delay + $margin - $data}]
+          if {![dict exists $requirements $port $clock $check $edge] || $requirement > [dict get $requirements $port $clock $check $edge]} {
+            dict set requirements $port $clock $check $edge $requirement
           }
         }
-        dict set requirements $port $check $edge $worst
       }
     }
   }
   return $requirements
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e3}]
 }
 
 proc output_arrivals {ports} {
@@ -739,155 +807,366 @@ proc output_arrivals {ports} {
     foreach bound {max min} {
       foreach edge {rise fall} {
         set arrival [get_property [sta::find_pin $port] arrival_${bound}_$edge]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
-          set arrival ""
-        }
-        dict set arrivals $port $bound $edge $arrival
+        dict set arrivals $port $bound $edge [expr {[finite $arrival] ? $arrival : ""}]
       }
     }
   }
   return $arrivals
 }
 
-# Insertion of clk: its latest and earliest arrival at a register clock
-# pin, SRAMs included, from the clock's own edge
-proc tree_insertion {} {
-  set insertion {}
-  # clk has the SDC's default waveform, falling at half the period
-  set falling [expr {[get_property [get_clocks clk] period] / 2.0}]
-  foreach edge {rise fall} {
-    set late ""
-    set early ""
-    set edge_time [expr {$edge eq "fall" ? $falling : 0.0}]
-    foreach pin [all_registers -clock clk -clock_pins] {
-      set max [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
-      set min [expr {[get_property $pin arrival_min_$edge] - $edge_time}]
-      if {[string is double -strict $max] && abs($max) < 1e3 && ($late eq "" || $max > $late)} {
-        set late $max
-      }
-      if {[string is double -strict $min] && abs($min) < 1e3 && ($early eq "" || $min < $early)} {
-        set early $min
-      }
-    }
-    dict set insertion max $edge $late
-    dict set insertion min $edge $early
-  }
-  return $insertion
-}
-
-set derated [dict create inputs [input_requirements $inputs] outputs [output_arrivals $outputs] tree [tree_insertion]]
-unset_timing_derate
-set underated [dict create inputs [input_requirements $inputs] outputs [output_arrivals $outputs] tree [tree_insertion]]
-
-# One line for an arc: the block's rise and fall figures against the
-# model's tables at the session's points. The figures of the other form
-# (with or without derates) give the derates' effect on the arc.
-set effects {}
-proc compare_arc {title arc table points expected other_form {suffix ""}} {
-  global liberty_faults effects
-  set ok [expr {[llength $liberty_faults] == 0}]
-  set parts {}
-  foreach edge {rise fall} {
-    set value [dict get $expected $edge]
-    set other [dict get $other_form $edge]
-    if {[catch {table_value $arc [format $table $edge] [dict get $points $edge]} model]} {
-      set ok 0
-      lappend parts "$edge: $model"
-    } elseif {$value eq ""} {
-      set ok 0
-      lappend parts [format "%s: no timing from clk in the session (model %.3f)" $edge $model]
-    } else {
-      set ok [expr {$ok && [within $value $model]}]
-      lappend parts [format "%s %.3f ns (model %.3f)" $edge $value $model]
-      if {$other ne ""} {
-        lappend effects [expr {abs($value - $other)}]
-      }
-    }
-  }
-  result $ok "$title: [join $parts {, }]$suffix"
-}
-
-# Setup and hold at the tower inputs
-# The model's checks carry the derates in every release.
-set clock_slew [get_property [sta::find_pin clk] slew_max_rise]
-set port_slews {}
-foreach port $inputs {
-  if {[catch {liberty_arcs $liberty $templates $port} arcs]} {
-    result 0 "$label setup and hold $port: $arcs in $liberty_file"
-    continue
-  }
-  foreach {check type} {setup setup_rising hold hold_rising} {
-    if {[catch {find_arc $arcs $type 0} arc]} {
-      result 0 "$label $check $port: $arc in $liberty_file"
-      continue
-    }
-    set points {}
+# Latest and earliest arrival of each clock at a register clock pin, SRAMs
+# included, from the clock's own edge
+proc register_arrivals {} {
+  global clocks
+  set arrivals {}
+  foreach clock $clocks {
+    # The clocks have the SDC's default waveform, falling at half the period
+    set falling [expr {[get_property [get_clocks $clock] period] / 2.0}]
     foreach edge {rise fall} {
-      set slew [get_property [sta::find_pin $port] slew_max_$edge]
-      lappend port_slews $slew
-      dict set points $edge [list related_pin_transition $clock_slew constrained_pin_transition $slew]
+      set late ""
+      set early ""
+      set edge_time [expr {$edge eq "fall" ? $falling : 0.0}]
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set max [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
+        set min [expr {[get_property $pin arrival_min_$edge] - $edge_time}]
+        if {[finite $max] && ($late eq "" || $max > $late)} {
+          set late $max
+        }
+        if {[finite $min] && ($early eq "" || $min < $early)} {
+          set early $min
+        }
+      }
+      dict set arrivals $clock max $edge $late
+      dict set arrivals $clock min $edge $early
     }
-    compare_arc "$label $check $port" $arc %s_constraint $points \
-      [dict get $derated inputs $port $check] [dict get $underated inputs $port $check]
+  }
+  return $arrivals
+}
+
+# Arrival at the first load of each clock port, from the clock's own edge.
+# With a driving cell on the port this holds the cell's delay, which the
+# model leaves to the chip.
+proc clock_port_arrivals {} {
+  global clocks
+  set arrivals {}
+  foreach clock $clocks {
+    set falling [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set load [lindex [lsort [lmap pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock]]] {
+      expr {[get_property $pin direction] eq "input" ? [get_full_name $pin] : [continue]}}]] 0]
+    foreach bound {max min} {
+      foreach edge {rise fall} {
+        set edge_time [expr {$edge eq "fall" ? $falling : 0.0}]
+        dict set arrivals $clock $bound $edge [expr {[get_property [get_pins $load] arrival_${bound}_$edge] - $edge_time}]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc port_slews {} {
+  set slews {}
+  foreach port [all_inputs] {
+    foreach edge {rise fall} {
+      dict set slews [get_full_name $port] $edge [get_property $port slew_max_$edge]
+    }
+  }
+  return $slews
+}
+
+proc output_loads {ports} {
+  set loads {}
+  foreach port $ports {
+    dict set loads $port [expr {[[get_nets -of_objects [get_ports $port]] capacitance [sta::cmd_scene] max] * 1e12}]
+  }
+  return $loads
+}
+
+# Compared points
+# The model is read at the slews and loads of each point. At the SDC's
+# drivers each input has the slew that the mode's set_driving_cell gives
+# it, and the driving cell's own delay at the clock ports is taken off the
+# clock insertion and the clock-to-output arrivals. The slow point stands
+# for a weak chip driver and a load five times the SDC's.
+set points {
+  ideal {zero slew, the SDC's load}
+  slow {0.300 ns slew, 0.100 pF load}
+  drivers {the SDC's driving cells and load}
+}
+proc time_point {name} {
+  global inputs outputs derate_lines
+  set figures [dict create inputs [input_requirements $inputs] outputs [output_arrivals $outputs] \
+    registers [register_arrivals] ports [clock_port_arrivals] slews [port_slews] loads [output_loads $outputs]]
+  unset_timing_derate
+  dict set figures underated_outputs [output_arrivals $outputs]
+  dict set figures underated_registers [register_arrivals]
+  dict set figures underated_ports [clock_port_arrivals]
+  if {$name eq "ideal"} {
+    dict set figures underated_inputs [input_requirements $inputs]
+  }
+  foreach line $derate_lines {
+    uplevel #0 $line
+  }
+  return $figures
+}
+set timing {}
+set started [clock seconds]
+dict set timing ideal [time_point ideal]
+set_input_transition 0.3 [all_inputs]
+set_load 0.1 [all_outputs]
+dict set timing slow [time_point slow]
+foreach line [concat $driving_cells $loads_line] {
+  uplevel #0 $line
+}
+dict set timing drivers [time_point drivers]
+puts "note: $label block timed at [dict size $points] points in [expr {[clock seconds] - $started}] s"
+
+# Delay of the driving cell at a clock port, with or without the derates
+# (form ports or underated_ports). The wire to the first load is timed at
+# zero slew, so it cancels.
+proc driver_delay {point form clock bound edge} {
+  global timing
+  if {$point ne "drivers"} {
+    return 0.0
+  }
+  return [expr {[dict get $timing drivers $form $clock $bound $edge] - [dict get $timing ideal $form $clock $bound $edge]}]
+}
+
+# Comparison
+# Each figure of the block is set against the model's table at the same
+# point. Figures are gathered by port group (a bus or a single port), arc and
+# point, and each group gives one line.
+set clock_ports {}
+foreach clock $clocks {
+  dict set clock_ports [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]] $clock
+}
+set output_form [expr {$signoff_parasitics ? "outputs" : "underated_outputs"}]
+set other_form [expr {$signoff_parasitics ? "underated_outputs" : "outputs"}]
+set figures {}
+set group_faults {}
+set effects {}
+set arc_faults {}
+set without_arcs {}
+set limits {}
+
+proc figure {key port edge value model} {
+  global figures
+  dict lappend figures $key [list $port $edge $value $model]
+}
+proc group_fault {key text} {
+  global figures group_faults
+  dict lappend group_faults $key $text
+  if {![dict exists $figures $key]} {
+    dict set figures $key {}
   }
 }
 
-# Clock to output at the candidate outputs, late and early groups
-if {$signoff_parasitics} {
-  lassign [list $derated $underated] outputs_against outputs_other
-} else {
-  lassign [list $underated $derated] outputs_against outputs_other
-}
-set loads {}
-foreach port $outputs {
-  if {[catch {liberty_arcs $liberty $templates $port} arcs]} {
-    result 0 "$label clock-to-output $port: $arcs in $liberty_file"
+foreach pin $model_pins {
+  if {![dict exists $pin_arcs $pin]} {
     continue
   }
-  set load [expr {[[get_nets -of_objects [get_ports $port]] capacitance [sta::cmd_scene] max] * 1e12}]
-  lappend loads $load
-  set point [list input_net_transition $clock_slew total_output_net_capacitance $load]
-  set points [dict create rise $point fall $point]
-  foreach {title early bound} {clock-to-output 0 max {early clock-to-output} 1 min} {
-    if {[catch {find_arc $arcs rising_edge $early} arc]} {
-      result 0 "$label $title $port: $arc in $liberty_file"
-      continue
-    }
-    compare_arc "$label $title $port" $arc cell_%s $points \
-      [dict get $outputs_against outputs $port $bound] [dict get $outputs_other outputs $port $bound] \
-      [format " at %.4f pF" $load]
-  }
-}
-
-# Insertion of clk, from release 1.2 with the derates
-# At fast the derates move the early insertion by only 16 ps, under twice
-# the tolerance, so the insertion stays out of the derate effect line. A
-# lost derate would still miss the tolerance.
-if {$signoff_parasitics} {
-  set point [list input_net_transition $clock_slew]
-  set points [dict create rise $point fall $point]
-  if {[catch {liberty_arcs $liberty $templates clk} arcs]} {
-    result 0 "$label clock insertion clk: $arcs in $liberty_file"
-  } else {
-    foreach {title type bound} {{clock insertion} max_clock_tree_path max {early clock insertion} min_clock_tree_path min} {
-      if {[catch {find_arc $arcs $type 0} arc]} {
-        result 0 "$label $title clk: $arc in $liberty_file"
-        continue
+  set direction [dict get $directions $pin]
+  set group [regsub {\[[0-9]+\]$} $pin {[*]}]
+  set checks {}
+  set launches 0
+  foreach arc [dict get $pin_arcs $pin] {
+    set type [dict get $arc type]
+    set related [dict get $arc related]
+    switch -- $type {
+      setup_rising - hold_rising {
+        set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+        if {$direction ne "input" || $related ni $clocks} {
+          lappend arc_faults "$pin: $type arc from '$related' on an $direction"
+          continue
+        }
+        dict set checks $related $check 1
+        foreach point [dict keys $points] {
+          set key [list $check $group $related $point]
+          foreach edge {rise fall} {
+            set value ""
+            if {[dict exists $timing $point inputs $pin $related $check $edge]} {
+              set value [dict get $timing $point inputs $pin $related $check $edge]
+            }
+            set slews [list related_pin_transition [dict get $timing $point slews $related rise] \
+              constrained_pin_transition [dict get $timing $point slews $pin $edge]]
+            # A reset's check has a table for its releasing edge only
+            if {$value eq "" && ![dict exists $arc tables ${edge}_constraint]} {
+              continue
+            }
+            if {[catch {table_value $arc ${edge}_constraint $slews} model]} {
+              group_fault $key "$pin $edge: $model"
+            } elseif {$value eq ""} {
+              group_fault $key [format "%s %s: no %s check at %s in the block (model %.3f)" $pin $edge $check $related $model]
+            } else {
+              figure $key $pin $edge $value $model
+              if {$point eq "ideal" && [dict exists $timing ideal underated_inputs $pin $related $check $edge]} {
+                lappend effects [expr {abs($value - [dict get $timing ideal underated_inputs $pin $related $check $edge])}]
+              }
+            }
+          }
+        }
       }
-      compare_arc "$label $title clk" $arc cell_%s $points \
-        [dict get $derated tree $bound] [dict create rise "" fall ""]
+      rising_edge {
+        if {$direction ne "output" || $related ni $clocks} {
+          lappend arc_faults "$pin: $type arc from '$related' on an $direction"
+          continue
+        }
+        incr launches
+        lassign [expr {[dict get $arc early] ? {min {early clock-to-output}} : {max clock-to-output}}] bound title
+        foreach point [dict keys $points] {
+          set key [list $title $group $related $point]
+          set load [dict get $timing $point loads $pin]
+          set slew [dict get $timing $point slews $related rise]
+          foreach edge {rise fall} {
+            set values {}
+            foreach {form ports} [list $output_form [expr {$signoff_parasitics ? "ports" : "underated_ports"}] \
+                $other_form [expr {$signoff_parasitics ? "underated_ports" : "ports"}]] {
+              set arrival [dict get $timing $point $form $pin $bound $edge]
+              lappend values [expr {$arrival eq "" ? "" : $arrival - [driver_delay $point $ports $related $bound rise]}]
+            }
+            lassign $values value other
+            if {[catch {table_value $arc cell_$edge [list input_net_transition $slew total_output_net_capacitance $load]} model]} {
+              group_fault $key "$pin $edge: $model"
+            } elseif {$value eq ""} {
+              group_fault $key [format "%s %s: no arrival from %s in the block (model %.3f)" $pin $edge $related $model]
+            } else {
+              figure $key $pin $edge $value $model
+              if {$other ne ""} {
+                lappend effects [expr {abs($value - $other)}]
+              }
+            }
+          }
+        }
+      }
+      max_clock_tree_path - min_clock_tree_path {
+        if {![dict exists $clock_ports $pin]} {
+          lappend arc_faults "$pin: $type group on a pin that is no clock source"
+          continue
+        }
+        if {!$signoff_parasitics} {
+          continue
+        }
+        set clock [dict get $clock_ports $pin]
+        lassign [expr {$type eq "max_clock_tree_path" ? {max {clock insertion}} : {min {early clock insertion}}}] bound title
+        foreach point [dict keys $points] {
+          set key [list $title $pin "" $point]
+          foreach edge {rise fall} {
+            set value [dict get $timing $point registers $clock $bound $edge]
+            set slew [dict get $timing $point slews $pin $edge]
+            if {[catch {table_value $arc cell_$edge [list input_net_transition $slew]} model]} {
+              group_fault $key "$pin $edge: $model"
+            } elseif {$value eq ""} {
+              group_fault $key "$pin $edge: no register clock pin of $clock in the block"
+            } else {
+              figure $key $pin $edge [expr {$value - [driver_delay $point ports $clock $bound $edge]}] $model
+            }
+          }
+        }
+      }
+      minimum_period - min_pulse_width {
+        dict lappend limits $pin $type
+      }
+      default {
+        lappend arc_faults "$pin: $type arc from '$related', which this check does not read"
+      }
     }
+  }
+
+  # Arcs against the block's own paths
+  set timed 0
+  if {$direction eq "input" && [dict exists $timing ideal inputs $pin]} {
+    dict for {clock by_check} [dict get $timing ideal inputs $pin] {
+      foreach check [dict keys $by_check] {
+        set timed 1
+        if {![dict exists $checks $clock $check]} {
+          lappend arc_faults "$pin: no $check arc in the model, but a $check check at $clock in the block"
+        }
+      }
+    }
+  }
+  if {$direction eq "output"} {
+    set arrivals [dict get $timing ideal outputs $pin]
+    set timed [expr {[dict get $arrivals max rise] ne "" || [dict get $arrivals max fall] ne ""}]
+    if {$timed && $launches == 0} {
+      lappend arc_faults "$pin: no clock-to-output arc in the model, but an arrival in the block"
+    }
+  }
+  if {[dict exists $through $pin]} {
+    lappend arc_faults "$pin: reaches the output [dict get $through $pin] through no register, an arc this check does not read"
+  }
+  if {!$timed && [llength [dict get $pin_arcs $pin]] == 0} {
+    lappend without_arcs $pin
   }
 }
 
 foreach fault $liberty_faults {
   result 0 "$label model: $fault in $liberty_file"
 }
+set without_groups [lsort -unique [lmap pin $without_arcs {regsub {\[[0-9]+\]$} $pin {[*]}}]]
+result [expr {[llength $arc_faults] == 0}] "$label arcs: [expr {[llength $arc_faults] == 0 ? \
+  "every arc of the model matches a check or arrival of the block and the reverse, [llength $without_arcs] pins without either\
+  ([join $without_groups {, }])" : [faults_text $arc_faults]}]"
+
+# One line a group
+proc group_line {key} {
+  global figures group_faults points label tolerance liberty_faults
+  lassign $key title group related point
+  set list [dict get $figures $key]
+  set faults [expr {[dict exists $group_faults $key] ? [dict get $group_faults $key] : {}}]
+  set ports [llength [lsort -unique [lmap figure $list {lindex $figure 0}]]]
+  set head "$label $title $group"
+  if {[string match {*\[\*\]} $group]} {
+    append head " ($ports ports)"
+  }
+  if {$related ne ""} {
+    append head " at $related"
+  }
+  append head ", [dict get $points $point]"
+  set largest ""
+  set misses {}
+  foreach figure $list {
+    lassign $figure port edge value model
+    set difference [expr {abs($value - $model)}]
+    if {$largest eq "" || $difference > [lindex $largest 0]} {
+      set largest [list $difference $port $edge $value $model]
+    }
+    if {$difference > $tolerance} {
+      lappend misses [format "%s %s %.3f ns (model %.3f)" $port $edge $value $model]
+    }
+  }
+  set ok [expr {[llength $faults] == 0 && [llength $misses] == 0 && [llength $list] > 0 && [llength $liberty_faults] == 0}]
+  if {[llength $list] == 0 && [llength $faults] == 0} {
+    lappend faults "no figure compared"
+  }
+  if {$ok} {
+    lassign $largest difference port edge value model
+    set where [expr {$ports > 1 ? "$port $edge" : $edge}]
+    set text [format "%d figure%s within %.3f ns, largest difference %.3f ns (%s, block %.3f ns, model %.3f)" \
+      [llength $list] [expr {[llength $list] == 1 ? "" : "s"}] $tolerance $difference $where $value $model]
+  } else {
+    set text ""
+    if {[llength $misses] > 0} {
+      set text [format "%d of %d figures off by more than %.3f ns: %s" [llength $misses] [llength $list] $tolerance \
+        [join [lrange $misses 0 4] {; }]]
+      if {[llength $misses] > 5} {
+        append text "; ..."
+      }
+    }
+    if {[llength $faults] > 0} {
+      append text [expr {$text eq "" ? "" : "; "}] [faults_text $faults]
+    }
+  }
+  result $ok "$head: $text"
+}
+foreach key [dict keys $figures] {
+  group_line $key
+}
 
 # Derate effect
 # A model that lost the derates, or applied them twice, is off by the
 # derates' own effect on an arc, so the comparison can tell it only where
-# that effect is well over the tolerance.
+# that effect is well over the tolerance. At fast the derates move the
+# early insertion by only 16 ps, under twice the tolerance, so the insertion
+# stays out of this line. A lost derate would still miss the tolerance.
 if {[llength $effects] == 0} {
   result 0 "$label derate effect: no arc compared"
 } else {
@@ -896,42 +1175,52 @@ if {[llength $effects] == 0} {
     against twice the tolerance of %.3f ns" $label $smallest [tcl::mathfunc::max {*}$effects] [llength $effects] $tolerance]
 }
 
-# Table points and what is left out
+# Points and what is left out
 proc span {values format} {
   set values [lmap value $values {expr {$value eq "" ? [continue] : $value}}]
   if {[llength $values] == 0} {
     return none
   }
-  return [format "$format to $format" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set low [format $format [tcl::mathfunc::min {*}$values]]
+  set high [format $format [tcl::mathfunc::max {*}$values]]
+  if {$low eq $high} {
+    return $low
+  }
+  return "$low to $high"
 }
-set period none
-if {![catch {find_arc [liberty_arcs $liberty $templates clk] minimum_period 0} arc]
-    && ![catch {table_value $arc rise_constraint {related_pin_transition 0.0}} value]} {
-  set period [format "%.3f ns" $value]
-}
-puts [format "note: %s model at %s V %s C, clk minimum_period %s, tables read at the session's clk slew %.3f ns,\
-  tower slews %s ns (the model SDC has no driving cell) and each candidate net's own load, %s pF with the SDC's set_load" \
-  $label $voltage $temperature $period $clock_slew [span $port_slews %.3f] [span $loads %.4f]]
-foreach bound {max min} {
-  set with {}
-  set without {}
-  foreach port $outputs {
-    foreach edge {rise fall} {
-      lappend with [dict get $derated outputs $port $bound $edge]
-      lappend without [dict get $underated outputs $port $bound $edge]
+set periods {}
+foreach pin [dict keys $limits] {
+  foreach arc [dict get $pin_arcs $pin] {
+    if {[dict get $arc type] eq "minimum_period" && ![catch {table_value $arc rise_constraint {related_pin_transition 0.0}} value]} {
+      lappend periods [format "%s %.3f ns" $pin $value]
     }
   }
-  puts "note: $label candidate outputs arrive at [span $with %.3f] ns ($bound) with the SDC's derates,\
-    [span $without %.3f] ns without"
+}
+puts [format "note: %s model at %s V %s C, minimum period %s" $label $voltage $temperature \
+  [expr {[llength $periods] == 0 ? "none" : [join $periods {, }]}]]
+dict for {point text} $points {
+  set data_slews {}
+  dict for {port slews} [dict get $timing $point slews] {
+    if {![dict exists $clock_ports $port]} {
+      lappend data_slews {*}[dict values $slews]
+    }
+  }
+  set clock_slews [lmap clock $clocks {format "%s %s" $clock [span [dict values [dict get $timing $point slews $clock]] %.3f]}]
+  set delays [lmap clock $clocks {format "%s %.3f" $clock [driver_delay $point ports $clock max rise]}]
+  puts "note: $label $text: clock slews [join $clock_slews {, }] ns, data slews [span $data_slews %.3f] ns,\
+    output nets [span [dict values [dict get $timing $point loads]] %.4f] pF, clock port driver [join $delays {, }] ns"
 }
 if {!$signoff_parasitics} {
   puts "note: $label no sign-off parasitics in $pnr_dir/parasitics, so the views are checked in the form of the\
-    earlier releases, with clock-to-output groups against the block's timing without derates"
+    earlier releases, with clock-to-output groups against the block's timing without derates and no clock tree groups"
 }
-set trees [expr {$signoff_parasitics ? "the clock tree path groups of ring_clk" : "clock tree path groups"}]
-puts "note: $label not compared: tower and candidate bits other than [join [concat $inputs $outputs] {, }],\
-  ring, scan, reset and test ports, $trees, minimum period and pulse width, transitions,\
-  pin capacitances, area and power"
+if {[llength $without_arcs] > 0} {
+  puts "note: $label without arcs, as the block times no path from or to them (case analysis or false path):\
+    [join $without_groups {, }]"
+}
+puts "note: $label not compared: minimum period and pulse width of [join [dict keys $limits] { and }]\
+  (the block's own register paths and pulses, which sign-off judges inside it), transitions, pin capacitances,\
+  design rule limits, area and power"
 
 if {$failed > 0} {
   exit 1
