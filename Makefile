@@ -13,7 +13,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place cts grt route repair final eco equiv sim lint clean ci FORCE
 
-all: final eco release-1.1 release-1.2
+all: final eco release-1.1 release-1.2 release-1.3
 
 # Sources and models
 RTL := rtl/isolation_pkg.sv $(filter-out rtl/isolation_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -185,6 +185,35 @@ final-1.2: $(R12_PNR_DIR)/final.gds
 eco-1.2: $(R12_PNR_DIR)/eco.gds
 release-1.2: release-1.1 final-1.2 eco-1.2
 
+# Release 1.3
+# Spare groups in the free sites of each routed 1.2 layout, by the same
+# stage on both revisions, with parasitics extracted as sign-off extracts.
+R13_DIR := $(BUILD)/r13
+R13_PNR_DIR := $(R13_DIR)/pnr
+
+# $(call spare_cells,LAYOUT)
+define spare_cells
+$(call stamp,r13_$(1),flow/spare_cells.tcl flow/spare_settings.tcl flow/spare_plan.py $(FLOW_SETTINGS) \
+  $(EXTRACT_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl constraints/func.sdc $(R12_PNR_DIR)/$(1).odb \
+  $(R12_PNR_DIR)/parasitics/$(1)_slow.spef $(R12_PNR_DIR)/parasitics/$(1)_fast.spef,$(PNR_VERSION) $(EXTRACT_VERSION))
+
+$(R13_PNR_DIR)/$(1).odb $(R13_PNR_DIR)/$(1).def $(R13_PNR_DIR)/$(1).v $(R13_PNR_DIR)/$(1)_power.v \
+  $(R13_PNR_DIR)/$(1).gds $(R13_PNR_DIR)/$(1).png $(R13_PNR_DIR)/parasitics/$(1)_slow.spef \
+  $(R13_PNR_DIR)/parasitics/$(1)_typ.spef $(R13_PNR_DIR)/parasitics/$(1)_fast.spef &: $(HASH_DIR)/r13_$(1)
+	@mkdir -p $(R13_PNR_DIR) $(LOG_DIR)
+	BUILD=$(R13_DIR) ECO_START=$(R12_PNR_DIR)/$(1).odb ECO_PARASITICS=$(R12_PNR_DIR)/parasitics \
+	  ECO_EXTRACT="$(EXTRACT)" $(PNR_ECO) flow/spare_cells.tcl 2>&1 | \
+	  tee $(LOG_DIR)/r13_$(1).log
+endef
+
+$(eval $(call spare_cells,final))
+$(eval $(call spare_cells,eco))
+
+.PHONY: final-1.3 eco-1.3 release-1.3
+final-1.3: $(R13_PNR_DIR)/final.gds
+eco-1.3: $(R13_PNR_DIR)/eco.gds
+release-1.3: release-1.2 final-1.3 eco-1.3
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
@@ -238,9 +267,11 @@ clean:
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 
-# $(call handoff_views,BUILD_DIR[,PARASITICS])
+# $(call handoff_views,BUILD_DIR[,PARASITICS[,MODES]])
 # PARASITICS "extracted" takes each corner's parasitics as sign-off
-# extracts them, from release 1.2 on.
+# extracts them, from release 1.2 on. MODES "func shift" adds the timing
+# models of the shift mode (release 1.3 on), each written after the
+# functional one of its corner, whose parasitics it reads.
 define handoff_views
 	@mkdir -p $(LOG_DIR)
 	for revision in base eco; do \
@@ -252,23 +283,37 @@ define handoff_views
 	  cp constraints/func.sdc $$out/$(TOP)_func.sdc; \
 	  cp constraints/shift.sdc $$out/$(TOP)_shift.sdc; \
 	  for corner in $(HANDOFF_CORNERS) ""; do \
-	    log=$(LOG_DIR)/handoff_$$(basename $(1))_$${revision}_$${corner:-lef}.log; \
-	    BUILD=$(1) HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner HANDOFF_PARASITICS=$(2) \
-	      $(PNR) flow/handoff.tcl > $$log 2>&1 || \
-	      { tail -20 $$log; exit 1; }; \
+	    modes="$(or $(3),func)"; [ -n "$$corner" ] || modes=func; \
+	    for mode in $$modes; do \
+	      log=$(LOG_DIR)/handoff_$$(basename $(1))_$${revision}_$${corner:-lef}; \
+	      [ $$mode = func ] || log=$${log}_$$mode; \
+	      BUILD=$(1) HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	        HANDOFF_PARASITICS=$(2) $(PNR) flow/handoff.tcl > $$log.log 2>&1 || \
+	        { tail -20 $$log.log; exit 1; }; \
+	    done; \
 	  done; \
 	done
 	ls -lR $(1)/handoff
 endef
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2
-handoff: handoff-1.2
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3
+handoff: handoff-1.3
 handoff-1.0: final eco
 	$(call handoff_views,$(BUILD))
 handoff-1.1: final-1.1 eco-1.1
 	$(call handoff_views,$(R11_DIR))
 handoff-1.2: final-1.2 eco-1.2
 	$(call handoff_views,$(R12_DIR),extracted)
+
+# Release 1.3 adds the models of the shift mode and the spare cell map
+handoff-1.3: final-1.3 eco-1.3
+	$(call handoff_views,$(R13_DIR),extracted,func shift)
+	for revision in base eco; do \
+	  BUILD=$(R13_DIR) HANDOFF_REVISION=$$revision $(PNR) flow/spare_map.tcl \
+	    > $(LOG_DIR)/handoff_r13_$${revision}_spares.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/handoff_r13_$${revision}_spares.log; exit 1; }; \
+	  tail -1 $(LOG_DIR)/handoff_r13_$${revision}_spares.log; \
+	done
 
 # Continuous integration
 # Sign-off's function checks on the RTL and bench, the flow at full size
@@ -295,6 +340,7 @@ ci: final eco release-1.1
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(PNR_DIR)/eco.v
 	$(MAKE) --no-print-directory ci-1.1
 	$(MAKE) --no-print-directory ci-1.2
+	$(MAKE) --no-print-directory ci-1.3
 
 # Release 1.1 in CI
 # The ECO stages of both revisions and the two equivalence proofs run side
@@ -344,6 +390,30 @@ ci-1.2: check-release-1.1
 	scripts/check_route.py $(R12_PNR_DIR)/reports/final_route_drc.rpt
 	scripts/check_route.py $(R12_PNR_DIR)/reports/eco_route_drc.rpt
 
+# Release 1.3 in CI
+# The 1.2 layouts against their release hashes, the spare stage of both
+# revisions side by side, the two equivalence proofs with the 1.1 RTL side
+# by side, our slack and router checks on the stage's own reports, and the
+# spare check.
+.PHONY: ci-1.3
+ci-1.3: check-release-1.2
+	$(MAKE) --no-print-directory -j 2 final-1.3 eco-1.3
+	cp $(R13_PNR_DIR)/final.v $(R13_PNR_DIR)/final_1_3.v
+	cp $(R13_PNR_DIR)/eco.v $(R13_PNR_DIR)/eco_1_3.v
+	$(R12_EQUIV) $(R13_PNR_DIR)/final_1_3.v scan > $(LOG_DIR)/r13_equiv_final.log 2>&1 & \
+	final=$$!; \
+	$(R12_EQUIV) $(R13_PNR_DIR)/eco_1_3.v scan > $(LOG_DIR)/r13_equiv_eco.log 2>&1 & \
+	eco=$$!; \
+	status=0; \
+	wait $$final || { status=1; tail -5 $(LOG_DIR)/r13_equiv_final.log; }; \
+	wait $$eco || { status=1; tail -5 $(LOG_DIR)/r13_equiv_eco.log; }; \
+	grep -h "Verdict" $(LOG_DIR)/r13_equiv_final.log $(LOG_DIR)/r13_equiv_eco.log; \
+	exit $$status
+	scripts/check_slack.py $(R13_PNR_DIR)/reports/final_timing.rpt $(R13_PNR_DIR)/reports/eco_timing.rpt
+	scripts/check_route.py $(R13_PNR_DIR)/reports/final_route_drc.rpt
+	scripts/check_route.py $(R13_PNR_DIR)/reports/eco_route_drc.rpt
+	$(MAKE) --no-print-directory check-spares
+
 # Sign-off
 # The whole sign-off run on each revision's layout, then our own checks on
 # it. All of them run, and the target fails if any fails. A release is
@@ -356,10 +426,12 @@ SIGNOFF_R11_RUN := signoff run signoff/$(TOP)_1_1.toml
 SIGNOFF_R11_ECO_RUN := signoff run signoff/$(TOP)_eco_1_1.toml
 SIGNOFF_R12_RUN := signoff run signoff/$(TOP)_1_2.toml
 SIGNOFF_R12_ECO_RUN := signoff run signoff/$(TOP)_eco_1_2.toml
+SIGNOFF_R13_RUN := signoff run signoff/$(TOP)_1_3.toml
+SIGNOFF_R13_ECO_RUN := signoff run signoff/$(TOP)_eco_1_3.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
-signoff: signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+signoff: signoff-1.3
 
 signoff-1.0: final eco
 	@status=0; \
@@ -395,6 +467,40 @@ signoff-1.2: release-1.2
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R12_PNR_DIR)/eco.v CLOCK_DB=$(R12_PNR_DIR)/eco.odb \
 	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1_2/parasitics EM_DB=$(R12_PNR_DIR)/eco.odb \
 	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco_1_2/ir XPROP_RTL_DIR=$(R11_DIR)/rtl CHECK_DIR=$(BUILD)/checks/eco_1_2 || status=1; \
+	exit $$status
+
+signoff-1.3: release-1.3
+	@status=0; \
+	$(MAKE) --no-print-directory check-release-1.0 check-release-1.1 check-release-1.2 || status=1; \
+	$(SIGNOFF_R13_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R13_PNR_DIR)/final.v CLOCK_DB=$(R13_PNR_DIR)/final.odb \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_1_3/parasitics EM_DB=$(R13_PNR_DIR)/final.odb \
+	  EM_DIR=$(BUILD)/signoff/$(TOP)_1_3/ir XPROP_RTL_DIR=$(R11_DIR)/rtl CHECK_DIR=$(BUILD)/checks/base_1_3 || status=1; \
+	$(SIGNOFF_R13_ECO_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R13_PNR_DIR)/eco.v CLOCK_DB=$(R13_PNR_DIR)/eco.odb \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1_3/parasitics EM_DB=$(R13_PNR_DIR)/eco.odb \
+	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco_1_3/ir XPROP_RTL_DIR=$(R11_DIR)/rtl CHECK_DIR=$(BUILD)/checks/eco_1_3 || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	exit $$status
+
+# Release 1.2 layouts
+# The DEFs of the 1.2 release runs R8 and E7, which release 1.3 starts from
+RELEASE_1_2_DEFS := \
+  final.def:5fc23ab9b0eb8526d9d160406ef6d34cd3d29bcde8ca84dd77129cc3f4e1265c \
+  eco.def:8cd699e87a303c6ca1fb6fdfc9d9932e5123857d562d4d6a3888f67943479443
+
+.PHONY: check-release-1.2
+check-release-1.2: release-1.2
+	@status=0; \
+	for entry in $(RELEASE_1_2_DEFS); do \
+	  file=$(R12_PNR_DIR)/$${entry%%:*}; \
+	  built=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$built" = "$${entry#*:}" ]; then \
+	    echo "PASS release 1.2 $$file"; \
+	  else \
+	    echo "FAIL release 1.2 $$file: sha256 $$built"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # Release 1.1 layouts
@@ -466,7 +572,7 @@ check_run = $(2) 2>&1 | tee $(CHECK_DIR)/$(1).log && grep -q ' 0 failed$$' $(CHE
 # A layout check run, whose log keeps the tool's messages
 # $(call check_layout,LOG,COMMAND)
 check_layout = { $(2) > $(CHECK_DIR)/$(1).log 2>&1 && run=0 || run=$$?; \
-  grep -E '^(PASS|FAIL|note:)' $(CHECK_DIR)/$(1).log || echo "FAIL $(1): no result, see $(CHECK_DIR)/$(1).log"; \
+  grep -E '^(PASS|FAIL|MISS|note:)' $(CHECK_DIR)/$(1).log || echo "FAIL $(1): no result, see $(CHECK_DIR)/$(1).log"; \
   [ $$run -eq 0 ] && ! grep -q '^FAIL' $(CHECK_DIR)/$(1).log; }
 
 checks:
@@ -505,12 +611,34 @@ check-em:
 	@$(call check_layout,current_density,EM_DB=$(EM_DB) $(if $(EM_DIR),EM_DIR=$(EM_DIR)) \
 	  $(PNR) scripts/check_current_density.tcl)
 
+# Spare groups of the 1.3 layouts
+# Every cell should lie within 150 um of a whole group. The 1.2 layouts
+# leave no span for the spare flip-flop within that reach of some cells in
+# the ingest column, beside the spine and in its channels, so each layout
+# is held to the count of such cells recorded at release and the rest is
+# reported as a miss (README, Release 1.3).
+SPARE_DBS ?= final:$(R13_PNR_DIR)/final.odb eco:$(R13_PNR_DIR)/eco.odb
+SPARE_SPREAD_RECORDS := final:6232 eco:6277
+
+.PHONY: check-spares
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for entry in $(SPARE_DBS); do \
+	  layout=$${entry%%:*}; \
+	  record=$$(for pair in $(SPARE_SPREAD_RECORDS); do [ $${pair%%:*} != $$layout ] || echo $${pair#*:}; done); \
+	  $(call check_layout,spares_$$layout,SPARE_DB=$${entry#*:} SPARE_SPREAD_RECORD=$$record \
+	    $(PNR) scripts/check_spares.tcl) || status=1; \
+	done; \
+	exit $$status
+
 # Hand-off views of both revisions against the layouts and the block's own
 # timing. The LEF and pin order are checked in one session, and each
 # corner's model in a session of its own, since with several corners loaded
 # the fast model is timed with slow delays.
 HANDOFF_REVISIONS ?= base eco
 HANDOFF_PARASITICS ?=
+HANDOFF_MODES ?= func
 
 check-handoff:
 	@mkdir -p $(CHECK_DIR)
@@ -519,19 +647,25 @@ check-handoff:
 	  $(call check_layout,handoff_$$revision,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$$revision \
 	    HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(PNR) scripts/check_handoff.tcl) || status=1; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    $(call check_layout,handoff_$${revision}_$$corner,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$$revision \
-	      HANDOFF_CORNER=$$corner HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(PNR) scripts/check_handoff.tcl) || status=1; \
+	    for mode in $(HANDOFF_MODES); do \
+	      log=handoff_$${revision}_$$corner; \
+	      [ $$mode = func ] || log=$${log}_$$mode; \
+	      $(call check_layout,$$log,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner \
+	        HANDOFF_MODE=$$mode HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(PNR) scripts/check_handoff.tcl) || status=1; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
 
-# The views of releases 1.1 and 1.2, checked the same way in their own build
-# folders
-.PHONY: check-handoff-1.1 check-handoff-1.2
+# The views of releases 1.1 to 1.3, checked the same way in their own build
+# folders, with the shift models from release 1.3
+.PHONY: check-handoff-1.1 check-handoff-1.2 check-handoff-1.3
 check-handoff-1.1:
 	$(MAKE) --no-print-directory check-handoff BUILD=$(R11_DIR)
 check-handoff-1.2:
 	$(MAKE) --no-print-directory check-handoff BUILD=$(R12_DIR) HANDOFF_PARASITICS=extracted
+check-handoff-1.3:
+	$(MAKE) --no-print-directory check-handoff BUILD=$(R13_DIR) HANDOFF_PARASITICS=extracted HANDOFF_MODES="func shift"
 
 # Fanout trees
 # Every net of over 64 sinks with its buffers, depth and sink arrivals, at

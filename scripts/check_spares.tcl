@@ -1,0 +1,273 @@
+# Spare groups of a layout (SPARE_DB): mix, ties, placement, share and spread
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow spare_settings.tcl]
+
+set database $::env(SPARE_DB)
+if {![file exists $database]} {
+  puts "FAIL spares: $database is missing"
+  exit 1
+}
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "note: spare groups of $database"
+
+set failed 0
+proc result {ok text} {
+  global failed
+  if {$ok} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failed
+  }
+}
+
+proc faults_text {faults} {
+  set text "[llength $faults] faults, [join [lrange $faults 0 4] {; }]"
+  if {[llength $faults] > 5} {
+    append text "; ..."
+  }
+  return $text
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups by name
+set groups {}
+set logic {}
+set instances 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [$master getName] in $fill_cells} {
+    continue
+  }
+  incr instances
+  set name [plain_name $inst]
+  if {[regexp "^${spare_prefix}(g\[0-9\]+)_" $name -> group]} {
+    dict lappend groups $group $inst
+  } elseif {[string match "${spare_prefix}*" $name]} {
+    dict lappend groups "" $inst
+  } elseif {![$master isBlock]} {
+    lappend logic $inst
+  }
+}
+if {[dict size $groups] == 0} {
+  puts "FAIL spares: no instance is named ${spare_prefix}*"
+  exit 1
+}
+set spares [llength [concat {*}[dict values $groups]]]
+result [expr {![dict exists $groups ""]}] \
+  "spare names: every spare belongs to a group ${spare_prefix}gNNN_"
+
+# Mix and ties
+# A group is whole when it holds the mix, one tie for every eight of its
+# inputs, every input on a tie net of its own group, no load on any output
+# and every cell and tie net kept from later changes.
+set expected {}
+set inputs_per_group 0
+foreach {master_name count} $spare_mix {
+  dict set expected $master_name $count
+  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs_per_group $count
+    }
+  }
+}
+dict set expected $spare_tie [expr {($inputs_per_group + $tie_fanout - 1) / $tie_fanout}]
+
+set whole {}
+set mix_faults {}
+set tie_faults {}
+set output_faults {}
+set kept_faults {}
+dict for {group members} $groups {
+  if {$group eq ""} {
+    continue
+  }
+  set found {}
+  foreach inst $members {
+    dict incr found [[$inst getMaster] getName]
+  }
+  set ok 1
+  if {[lsort -stride 2 $found] ne [lsort -stride 2 $expected]} {
+    lappend mix_faults "$group holds [lsort -stride 2 $found]"
+    set ok 0
+  }
+  foreach inst $members {
+    set is_tie [expr {[[$inst getMaster] getName] eq $spare_tie}]
+    if {![$inst isDoNotTouch]} {
+      lappend kept_faults "[plain_name $inst] is not dont_touch"
+      set ok 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin "[plain_name $inst]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        set driver NULL
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+        }
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ne $spare_tie || [lsearch -exact $members $driver] < 0} {
+          lappend tie_faults "$pin is not on a tie of $group"
+          set ok 0
+        }
+      } elseif {[$iterm isOutputSignal] && !$is_tie} {
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          lappend output_faults "$pin drives [plain_name $net]"
+          set ok 0
+        }
+      } elseif {$is_tie} {
+        if {$net eq "NULL"} {
+          lappend tie_faults "$pin drives nothing"
+          set ok 0
+          continue
+        }
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads > $tie_fanout || [llength [$net getBTerms]] > 0} {
+          lappend tie_faults "$pin drives $loads pins"
+          set ok 0
+        }
+        foreach other [$net getITerms] {
+          if {[lsearch -exact $members [$other getInst]] < 0} {
+            lappend tie_faults "$pin reaches [plain_name [$other getInst]] outside $group"
+            set ok 0
+          }
+        }
+        if {![$net isDoNotTouch]} {
+          lappend kept_faults "net [plain_name $net] is not dont_touch"
+          set ok 0
+        }
+      }
+    }
+  }
+  if {$ok} {
+    lappend whole $group
+  }
+}
+result [expr {[llength $mix_faults] == 0}] [expr {[llength $mix_faults] ? "spare mix: [faults_text $mix_faults]" :
+  "spare mix: [dict size $groups] groups, each [lsort -stride 2 $expected]"}]
+result [expr {[llength $tie_faults] == 0}] [expr {[llength $tie_faults] ? "spare ties: [faults_text $tie_faults]" :
+  "spare ties: every input on a tie of its own group, at most $tie_fanout a tie"}]
+result [expr {[llength $output_faults] == 0}] [expr {[llength $output_faults] ? "spare outputs: [faults_text $output_faults]" :
+  "spare outputs: all open"}]
+result [expr {[llength $kept_faults] == 0}] [expr {[llength $kept_faults] ? "spare dont_touch: [faults_text $kept_faults]" :
+  "spare dont_touch: every spare and tie net"}]
+
+# Placement
+# Spares stand in rows, clear of the SRAMs with their halos and of the
+# hard blockages (the monitor keep-out).
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round($sram_halo * $dbu)}]
+    lappend obstacles [list "[plain_name $inst] and its halo" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend obstacles [list "the keep-out" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set place_faults {}
+dict for {group members} $groups {
+  foreach inst $members {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIXED}} {
+      lappend place_faults "[plain_name $inst] is [$inst getPlacementStatus]"
+      continue
+    }
+    set box [$inst getBBox]
+    foreach obstacle $obstacles {
+      lassign $obstacle what x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        lappend place_faults "[plain_name $inst] overlaps $what"
+      }
+    }
+  }
+}
+result [expr {[llength $place_faults] == 0}] [expr {[llength $place_faults] ? "spare placement: [faults_text $place_faults]" :
+  "spare placement: $spares spares placed clear of the SRAM halos and the keep-out"}]
+
+# Share
+lassign $spare_share_range share_low share_high
+set share [expr {double($spares) / $instances}]
+result [expr {$share >= $share_low && $share <= $share_high}] [format \
+  "spare share: %d of %d instances, %.2f%% (bounds %.0f%% to %.0f%%)" $spares $instances \
+  [expr {100 * $share}] [expr {100 * $share_low}] [expr {100 * $share_high}]]
+
+# Spread
+# The distance from a cell to a group is that to the group's furthest
+# cell, which the extremes of x+y and x-y over the group give at once.
+set extremes {}
+foreach group $whole {
+  set sum_low 1e18
+  set sum_high -1e18
+  set diff_low 1e18
+  set diff_high -1e18
+  foreach inst [dict get $groups $group] {
+    lassign [center $inst] x y
+    set sum_low [expr {min($sum_low, $x + $y)}]
+    set sum_high [expr {max($sum_high, $x + $y)}]
+    set diff_low [expr {min($diff_low, $x - $y)}]
+    set diff_high [expr {max($diff_high, $x - $y)}]
+  }
+  lappend extremes [list $sum_low $sum_high $diff_low $diff_high]
+}
+set reach [expr {round($spare_reach * $dbu)}]
+set far {}
+set worst 0
+foreach inst $logic {
+  lassign [center $inst] x y
+  set sum [expr {$x + $y}]
+  set diff [expr {$x - $y}]
+  set nearest 1e18
+  foreach extreme $extremes {
+    lassign $extreme sum_low sum_high diff_low diff_high
+    set distance [expr {max($sum - $sum_low, $sum_high - $sum, $diff - $diff_low, $diff_high - $diff)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      if {$nearest <= $reach} {
+        break
+      }
+    }
+  }
+  if {$nearest > $reach} {
+    lappend far [list $nearest [plain_name $inst]]
+  }
+  set worst [expr {max($worst, $nearest)}]
+}
+set far [lsort -real -decreasing -index 0 $far]
+set examples [lmap entry [lrange $far 0 2] {format "%s at %.1f um" [lindex $entry 1] [expr {[lindex $entry 0] / $dbu}]}]
+set spread [format "spare spread: %d of %d cells further than %.0f um from a whole group (%d whole of %d), worst %.1f um%s" \
+  [llength $far] [llength $logic] $spare_reach [llength $whole] [expr {[dict size $groups] - [dict exists $groups ""]}] \
+  [expr {double($worst) / $dbu}] [expr {[llength $examples] ? ", [join $examples {, }]" : ""}]]
+
+# A layout whose spread misses the target by no more cells than its
+# release recorded (SPARE_SPREAD_RECORD) is a listed miss, and any more
+# fail.
+set record [expr {[info exists ::env(SPARE_SPREAD_RECORD)] ? $::env(SPARE_SPREAD_RECORD) : ""}]
+if {[llength $far] == 0} {
+  result 1 $spread
+} elseif {[string is integer -strict $record] && [llength $far] <= $record} {
+  puts "MISS $spread, no more than the $record cells recorded at release"
+} else {
+  result 0 [expr {$record eq "" ? $spread : "$spread, above the $record cells recorded at release"}]
+}
+
+exit [expr {$failed > 0}]

@@ -1,0 +1,46 @@
+# Sign-off of the isolation engine, ECO revision at release 1.3
+include = ["signoff/isolation_engine.limits.toml", "signoff/isolation_engine.shared.toml"]
+design = "build/r11/design.json"
+patience = 3
+
+# The ECO layout with its spare groups, beside the 1.2 layout that it
+# starts from
+[vars]
+layouts = "build/r13/pnr"
+layout = "eco"
+start = "build/r12/pnr/eco"
+
+[files]
+synth = "build/r11/synth/isolation_engine.v"
+def = "$layouts/$layout.def"
+gds = "$layouts/$layout.gds"
+
+# Modes
+# The functional constraints take the revision's budgets: 3.4 ns for the
+# tower inputs and the candidate outputs.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { revision = "eco" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Frozen since release 1.2
+# Spare groups and their ties go into free sites, and nothing else may
+# move, change size or go.
+[frozen]
+start = "$start.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+# Targets of release 1.3, those of release 1.2
+# Setup margin on every path at slow, and hold no worse than release 1.2,
+# whose worst hold slack at fast was 0.0437 ns on an SRAM data input
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0436
