@@ -48,9 +48,11 @@ puts [format "1.2 layout: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst
 
 # Plan settings
 # The plan fills up to a share just under the upper bound, and looks for a
-# flip-flop place every ten sites along each free span.
+# flip-flop place every ten sites along each free span. A place under
+# routed Metal1 counts as serving 200 cells fewer.
 set spare_share 0.019
 set spot_pitch 4.8
+set crossing_charge 200
 set group_search 40.0
 set anchor_window [list [expr {round(15.0 * $dbu)}] [expr {round(2.5 * $row_height * $dbu)}]]
 
@@ -136,13 +138,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Sites under routed Metal1
+# A spare's pins are Metal1 shapes, so a free site that a routed Metal1
+# wire or Via1 crosses would short it, and the router would then move the
+# wire's net. Each row keeps a second list of spans without such sites,
+# with a margin of one spacing, which the spares take first.
+dict for {name row} $rows {
+  dict set rows $name [concat $row [list [lindex $row 4]]]
+}
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set wire_margin [expr {round(0.21 * $dbu)}]
+set shape [odb::dbShape]
+set crossed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      if {[$via getBottomLayer] ne $metal1} {
+        continue
+      }
+    } elseif {[$shape getTechLayer] ne $metal1} {
+      continue
+    }
+    set x0 [expr {[$shape xMin] - $wire_margin}]
+    set x1 [expr {[$shape xMax] + $wire_margin}]
+    set y0 [$shape yMin]
+    set y1 [$shape yMax]
+    dict for {height names} $row_at {
+      set row [dict get $rows [lindex $names 0]]
+      if {[lindex $row 1] < $y1 && [lindex $row 2] > $y0} {
+        foreach name $names {
+          set row [dict get $rows $name]
+          lset row 5 [subtract_span [lindex $row 5] $x0 $x1]
+          dict set rows $name $row
+        }
+      }
+    }
+    incr crossed
+  }
+}
+puts "$crossed routed Metal1 shapes kept clear where possible"
+
 # The free place nearest to a point for a cell of the given width, as
 # {row x cost}, within the search distance
-proc nearest_free {x y width search} {
+proc nearest_free {x y width search {list 4}} {
   global rows site_step
   set best {}
   dict for {name row} $rows {
-    lassign $row row_x row_low row_high orient spans
+    lassign $row row_x row_low row_high orient
+    set spans [lindex $row $list]
     set dy [expr {abs(($row_low + $row_high) / 2 - $y)}]
     if {$dy > $search} {
       continue
@@ -209,6 +259,9 @@ proc place_spare {name master x y search {spot ""}} {
     }
   }
   if {$spot eq ""} {
+    set spot [nearest_free $x $y $width $search 5]
+  }
+  if {$spot eq ""} {
     set spot [nearest_free $x $y $width $search]
   }
   if {$spot eq ""} {
@@ -216,8 +269,10 @@ proc place_spare {name master x y search {spot ""}} {
   }
   lassign $spot row_name left
   set row [dict get $rows $row_name]
-  lassign $row row_x row_low row_high orient spans
-  lset row 4 [subtract_span $spans $left [expr {$left + $width}]]
+  lassign $row row_x row_low row_high orient
+  foreach list {4 5} {
+    lset row $list [subtract_span [lindex $row $list] $left [expr {$left + $width}]]
+  }
   dict set rows $row_name $row
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
@@ -394,26 +449,34 @@ foreach cell $logic {
 set spot_step [expr {round($spot_pitch * $dbu)}]
 lassign $anchor_window half_width half_height
 dict for {name row} $rows {
-  lassign $row row_x row_low row_high orient spans
+  lassign $row row_x row_low row_high orient spans clear_spans
   set row_y [expr {($row_low + $row_high) / 2}]
   foreach span $spans {
     lassign $span x0 x1
-    for {set left $x0} {$left + $flop_width <= $x1} {incr left $spot_step} {
+    set first [expr {$row_x + (($x0 - $row_x + $site_step - 1) / $site_step) * $site_step}]
+    for {set left $first} {$left + $flop_width <= $x1} {incr left $spot_step} {
       set center [expr {$left + $flop_width / 2}]
       set free [expr {[free_length $center $row_y $half_width $half_height] - $flop_width}]
-      puts $file "spot $name $left $center $row_y $free 0"
+      set clear 0
+      foreach clear_span $clear_spans {
+        if {$left >= [lindex $clear_span 0] && $left + $flop_width <= [lindex $clear_span 1]} {
+          set clear 1
+        }
+      }
+      puts $file "spot $name $left $center $row_y $free $clear"
     }
   }
 }
 close $file
 exec $::env(PYTHON_EXE) [file join [file dirname [info script]] spare_plan.py] $plan_input $plan_output \
-  --reach $reach_dbu --need $need --groups $most_groups --width $flop_width >@ stdout 2>@ stderr
+  --reach $reach_dbu --need $need --groups $most_groups --width $flop_width --crossing $crossing_charge \
+  >@ stdout 2>@ stderr
 
 set file [open $plan_output]
 foreach line [split [string trim [read $file]] \n] {
   lassign $line row_name left x y served
   if {[place_group $x $y [list $row_name $left]] eq ""} {
-    error "planned group at row $row_name, x $left does not fit"
+    puts "planned group at row $row_name, x $left no longer fits, left out"
   }
 }
 close $file

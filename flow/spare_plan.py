@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--need", type=int, required=True, help="free row length a group needs, database units")
     parser.add_argument("--groups", type=int, required=True, help="most groups to place")
     parser.add_argument("--width", type=int, required=True, help="flip-flop width, database units")
+    parser.add_argument("--crossing", type=int, default=0, help="cells a place under routed Metal1 counts less")
     args = parser.parse_args()
 
     cells, spots = read_plan_input(args.input)
@@ -52,37 +53,44 @@ def main():
         served_by.append(near)
 
     # Lazy greedy cover: a spot's count of unserved cells only falls, so a
-    # spot whose fresh count still tops the next stale one is the best.
+    # spot whose fresh score still tops the next stale one is the best. A
+    # spot under routed Metal1 scores the charge less than it serves.
     unserved = np.ones(len(cells), dtype=bool)
-    counts = np.array([len(near) for near in served_by], dtype=np.int64)
+    charge = np.array([0 if spot[5] else args.crossing for spot in spots], dtype=np.int64)
+    exhausted = np.iinfo(np.int64).min // 2
+    counts = np.array([len(near) for near in served_by], dtype=np.int64) - charge
     taken = []
     used = {}
     while len(taken) < args.groups:
         best = -1
         while True:
             candidate = int(np.argmax(counts))
-            if counts[candidate] <= 0:
+            if counts[candidate] <= exhausted:
                 break
             fresh = int(unserved[served_by[candidate]].sum())
             row, left = spots[candidate][0], spots[candidate][1]
             if any(left < other + args.width and other < left + args.width for other in used.get(row, [])):
                 fresh = 0
-            if fresh == counts[candidate]:
+            score = fresh - charge[candidate] if fresh > 0 else exhausted
+            if score == counts[candidate]:
                 best = candidate
                 break
-            counts[candidate] = fresh
+            counts[candidate] = score
         if best < 0:
             break
-        taken.append((best, int(counts[best])))
+        served = int(unserved[served_by[best]].sum())
+        taken.append((best, served))
         used.setdefault(spots[best][0], []).append(spots[best][1])
         unserved[served_by[best]] = False
-        counts[best] = 0
+        counts[best] = exhausted
 
     with open(args.output, "w") as file:
         for index, served in taken:
             row, left, x, y, free, _ = spots[index]
             file.write(f"{row} {left} {x} {y} {served}\n")
-    print(f"spare plan: {len(taken)} groups, {int((~unserved).sum())} of {len(cells)} cells within the estimated reach")
+    crossed = sum(1 for index, _ in taken if not spots[index][5])
+    print(f"spare plan: {len(taken)} groups ({crossed} under routed Metal1), "
+          f"{int((~unserved).sum())} of {len(cells)} cells within the estimated reach")
 
 
 if __name__ == "__main__":

@@ -30,6 +30,8 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "$start.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["spare_g*_sdfrbpq_2_0"]
+reason = "the spare flip-flops are added registers whose clock pins their groups' tie cells hold low, so they are no sinks of the clock tree, whose cells, places and sinks stay those of 1.2"
 
 # Targets of release 1.3, those of release 1.2
 # Setup margin on every path at slow, and hold no worse than release 1.2,
