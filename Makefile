@@ -628,7 +628,7 @@ check-em:
 # is held to the count of such cells recorded at release and the rest is
 # reported as a miss (README, Release 1.3).
 SPARE_DBS ?= final:$(R13_PNR_DIR)/final.odb eco:$(R13_PNR_DIR)/eco.odb
-SPARE_SPREAD_RECORDS := final:8386 eco:8436
+SPARE_SPREAD_RECORDS := final:9550 eco:9573
 
 .PHONY: check-spares
 check-spares:

@@ -58,9 +58,7 @@ set anchor_window [list [expr {round(15.0 * $dbu)}] [expr {round(2.5 * $row_heig
 
 # Free sites
 # Every row is cut into the spans that no cell, SRAM halo or keep-out
-# covers. The soft blockages between the SRAM pairs kept the placer's logic
-# out of the channel mouths, and they take spares, whose only wires are
-# their ties. Fillers go first and come back after routing.
+# covers. Fillers go first and come back after routing.
 remove_fillers
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -142,12 +140,16 @@ foreach inst [$block getInsts] {
 # A spare's pins are Metal1 shapes, so a free site that a routed Metal1
 # wire or Via1 crosses would short it, and the router would then move the
 # wire's net. Each row keeps a second list of spans without such sites,
-# with a margin of one spacing, which the spares take first.
+# with a margin of one spacing, which the spares take first. Clock nets
+# are kept clear up to Metal3, with 1 um to spare, since the tie routes
+# would otherwise move their leaves.
 dict for {name row} $rows {
   dict set rows $name [concat $row [list [lindex $row 4]]]
 }
 set metal1 [[ord::get_db_tech] findLayer Metal1]
 set wire_margin [expr {round(0.21 * $dbu)}]
+set clock_level 3
+set clock_margin [expr {round(1.0 * $dbu)}]
 set shape [odb::dbShape]
 set crossed 0
 foreach net [$block getNets] {
@@ -155,19 +157,22 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
       set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-      if {[$via getBottomLayer] ne $metal1} {
-        continue
-      }
-    } elseif {[$shape getTechLayer] ne $metal1} {
+      set layer [$via getBottomLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {$layer ne $metal1 && !($clock && [$layer getRoutingLevel] <= $clock_level)} {
       continue
     }
-    set x0 [expr {[$shape xMin] - $wire_margin}]
-    set x1 [expr {[$shape xMax] + $wire_margin}]
+    set margin [expr {$clock ? $clock_margin : $wire_margin}]
+    set x0 [expr {[$shape xMin] - $margin}]
+    set x1 [expr {[$shape xMax] + $margin}]
     set y0 [$shape yMin]
     set y1 [$shape yMax]
     dict for {height names} $row_at {

@@ -107,16 +107,19 @@ dict for {group members} $groups {
       set ok 0
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} {
+      # The pin's own use decides, since a clock pin on a clock net reads
+      # as a clock, not a signal, through the net
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
         continue
       }
       set net [$iterm getNet]
-      set pin "[plain_name $inst]/[[$iterm getMTerm] getName]"
-      if {[$iterm isInputSignal]} {
+      set pin "[plain_name $inst]/[$mterm getName]"
+      if {[$mterm getIoType] eq "INPUT"} {
         set driver NULL
         if {$net ne "NULL"} {
           foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
+            if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
               set driver [$other getInst]
             }
           }
@@ -125,7 +128,7 @@ dict for {group members} $groups {
           lappend tie_faults "$pin is not on a tie of $group"
           set ok 0
         }
-      } elseif {[$iterm isOutputSignal] && !$is_tie} {
+      } elseif {[$mterm getIoType] eq "OUTPUT" && !$is_tie} {
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
           lappend output_faults "$pin drives [plain_name $net]"
           set ok 0
