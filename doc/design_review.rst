@@ -312,17 +312,19 @@ in them, for faults at corners and modes.
      - The views have no scan-shift model: the functional constraints hold
        ``scan_en`` and ``test_mode`` and make the scan ports false paths.
      - moderate
-     - None in this release; the integration notes say so.
-     - none
-     - open
+     - None in this release; the integration notes say so. Release 1.3
+       adds the shift models (section Release 1.3 review).
+     - ``make check-handoff-1.3``
+     - closed in 1.3
    * - T6
      - ``check-handoff`` times in the same setup as the view writer, reads
        the tables at the session's clock slew of 0 ns only, and skips the
        ring, scan and reset ports.
      - low
-     - None in this release. Listed as a weakness.
-     - none
-     - open
+     - None in this release. Listed as a weakness. Release 1.3 compares
+       every port at three slews and loads.
+     - ``make check-handoff-1.3``
+     - closed in 1.3
    * - T7
      - The ECO judges only the functional mode at slow and fast; shift
        mode and the typical corner are not judged in the stage.
@@ -341,3 +343,115 @@ in them, for faults at corners and modes.
        Listed as a weakness.
      - ``make ci-1.2``
      - passed
+
+Release 1.3 review
+------------------
+
+The spare plan, its stage and check, the shift views and the notes for a
+metal-only change were reviewed by a reader who had no part in them, for
+faults at corners and modes. The reader worked on the first 1.3 layouts,
+whose tie routes had not yet been kept off routed Metal1 and clock wiring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - Sign-off's frozen ``clock_tree`` check counts the 214 spare
+       flip-flops as added registers (``spare_g000_sdfrbpq_2_0 (added)``
+       and 213 more), although their clocks are tied low.
+     - serious
+     - Both 1.3 configurations list ``spare_g*_sdfrbpq_2_0`` under
+       ``except``, with that reason. ``check-spares`` fails on a spare
+       clock pin that is not on its group's tie.
+     - Runs R10 and E9 (frozen); test case ``spares_clock_joined.tcl``
+     - see the runs
+   * - S2
+     - The tie routes moved 1,787 existing nets of the base layout, 77
+       clock nets among them (the trunk ``clknet_4_0__f_clk`` now jogs to
+       Metal3 under ``spare_g056``), 570 scan nets and 76 of the
+       ``scan_en`` tree. Register clock arrivals moved by up to 17.8 ps.
+     - serious
+     - Spares take sites clear of routed Metal1 and of clock wiring up to
+       Metal3 where they can, and the plan charges a flip-flop place
+       under such wiring. Now 527 nets move, 12 of them clock leaves and
+       no trunk, and the models' clock insertion moves by at most 5 ps.
+     - ``scripts/compare_routes.py`` on the 1.2 and 1.3 DEFs, and
+       ``scripts/compare_views.py`` on their models (run record "R10 and
+       E9: release 1.3")
+     - measured
+   * - S3
+     - ``check-spares`` passed a layout in which a spare clock pin was
+       joined to a clock leaf, because it read the pin's use from its
+       net. It does not test overlaps or site alignment, and it passes a
+       spread miss up to the recorded count.
+     - serious
+     - The check reads the pin's own use and direction. Overlaps and
+       site alignment are sign-off's placement check on every layout.
+       The recorded count is a regression bound, and the miss stands in
+       the README.
+     - Test cases ``spares_clock_joined.tcl`` and
+       ``spares_group_deleted.tcl``; sign-off's placement check in R10
+       and E9
+     - passed
+   * - S4
+     - The spread misses its target: 6,232 cells of the first base layout
+       lie further than 150 um from a whole group, and 4,020 have no span
+       for the flip-flop within 150 um at all, so no placement in free
+       sites can meet it. ``signoff/pending`` does not list it.
+     - serious
+     - None possible without moving cells. The miss, its figure and its
+       cause stand in the README and the specification. The release
+       keeps ``signoff/pending`` empty, as its bars require, and
+       ``check-spares`` holds each layout to its count.
+     - ``make check-spares``
+     - open
+   * - S5
+     - Timing moved against 1.2 on the first layouts: ``tower_data[124]``
+       lost 0.23 ns of setup slack to a detour, its setup arc moved from
+       -0.980 to -0.751 ns, and 6,585 hold endpoints lost over 0.5 ps.
+     - moderate
+     - The fix of S2. The arcs now move by at most 34 ps and the
+       minimum periods by at most 1 ps.
+     - ``scripts/compare_views.py`` on the 1.2 and 1.3 models; sign-off
+       slack in R10 and E9
+     - see the runs
+   * - S6
+     - The notes for a metal-only change would fail: the database refuses
+       to disconnect a pin of a dont_touch cell, the incremental route
+       moves neighbours without a word on it, no antenna rule is given,
+       and the nearest leaf of a spare flip-flop is often behind a clock
+       gate (``spare_g164`` beside ``clknet_leaf_5__000793_``), with no
+       ungated leaf with room within 100 um for 18 of them.
+     - moderate
+     - The notes now say to clear and set the dont_touch mark, to compare
+       the wiring and time every mode and corner again, to mend antennas
+       by a layer jump, and to choose an ungated leaf or drive a new one
+       from a spare buffer.
+     - None: no metal-only change was rehearsed on a copy of the layout
+     - open
+   * - S7
+     - The notes gave 1.2's minimum periods and check results for the 1.3
+       views, said that 1.3 keeps 1.2's timing, and the stage said that
+       spares go into the soft blockages, which hold no rows.
+     - low
+     - The tables come from the 1.3 views of the working build, the notes
+       give the arc changes, and the comment is gone.
+     - ``make check-handoff-1.3`` (1,330 of 1,330 lines)
+     - passed
+   * - S8
+     - ``test_mode`` has no arcs in either model and nothing said that it
+       must be static, though it selects between the reset pins and the
+       synchronized resets, so a change glitches every asynchronous reset.
+     - low
+     - The notes make it static: changed only with both clocks stopped
+       and both resets asserted, and held by case analysis at the chip.
+     - none
+     - closed
+

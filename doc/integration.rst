@@ -12,9 +12,10 @@ delivered and the chip takes the one that matches its floorplan.
 Views
 -----
 
-``make handoff`` writes both revisions of release 1.2 under
-``build/r12/handoff/base`` and ``build/r12/handoff/eco`` (section Release
-1.2), ``make handoff-1.1`` those of release 1.1 under ``build/r11/handoff``
+``make handoff`` writes both revisions of release 1.3 under
+``build/r13/handoff/base`` and ``build/r13/handoff/eco`` (section Release
+1.3), ``make handoff-1.2`` those of release 1.2 under ``build/r12/handoff``,
+``make handoff-1.1`` those of release 1.1 under ``build/r11/handoff``
 and ``make handoff-1.0`` those of release 1.0 under ``build/handoff``. Each
 holds:
 
@@ -38,6 +39,10 @@ holds:
      - Timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
        written in a session of its own from the functional constraints
        without their driving cells
+   * - ``isolation_engine_shift_slow.lib``, ``_shift_typ.lib``,
+       ``_shift_fast.lib``
+     - From release 1.3, timing models of the scan shift mode at the same
+       corners (section Release 1.3)
    * - ``isolation_engine_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Extracted parasitics, with capacitance scaled by 1.12, 1.0 and 0.88.
        From release 1.2 they are extracted as sign-off extracts them, and
@@ -49,6 +54,14 @@ holds:
    * - ``timing_model.sdc``
      - The functional constraints without their driving cells, from which
        the timing models are written
+   * - ``timing_model_shift.sdc``
+     - From release 1.3, the shift constraints without their driving cells
+       and with ``scan_en`` left free, from which the shift models are
+       written
+   * - ``isolation_engine_spares.csv``
+     - From release 1.3, the spare cell map: each spare with its group, the
+       group's centre, the cell, its origin and orientation, and the tie
+       cell that holds each input (section Spare cells)
 
 The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
 counts the port budgets from the mean clock arrival at the registers. The
@@ -255,7 +268,12 @@ are not in the chains.
 
 With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and
 ``ring_rst_n`` straight through, and every clock gate is open. Both test
-inputs must be tied to 0 in the chip's functional mode. The chain order,
+inputs must be tied to 0 in the chip's functional mode. ``test_mode`` is
+static: it selects between the reset pins and the synchronized resets, so
+a change while the two differ glitches every asynchronous reset. The
+tester changes it only with both clocks stopped and both resets asserted,
+and the chip's timing holds it by case analysis in every mode, as the
+timing models do. The chain order,
 flop by flop, is written by the layout flow as ``scan_chains.txt`` beside
 the routed database, and both revisions have the same order.
 
@@ -314,4 +332,180 @@ The models are those of the functional mode. They hold ``scan_en`` and
 ``test_mode`` at 0 and have no arcs on the scan ports, so the chip's timing
 of scan shift has no view of the block: the block's own shift timing is
 signed off with ``isolation_engine_shift.sdc`` (10 ns budgets at 25 MHz).
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the function of release 1.2 and adds spare cells to
+both layouts (section Spare cells below). Their tie routes moved 527 nets
+of the base layout and 528 of the ECO layout, 12 of them clock leaves, so
+the arcs moved a little: by at most 34 ps (setup of ``tower_data[349]`` at
+slow) and the insertion of ``clk`` by at most 5 ps, with the minimum
+periods within 1 ps of 1.2's. Its views add timing models of the scan
+shift mode. ``make handoff-1.3`` writes them
+under ``build/r13/handoff/base`` and ``build/r13/handoff/eco``, beside the
+functional models, which keep their names. The chip loads the model that
+matches its own mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip mode
+     - Model
+     - Clocks
+     - Held constant
+   * - Functional
+     - ``isolation_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``clk`` 160 MHz, ``ring_clk`` 40 MHz
+     - ``scan_en`` and ``test_mode`` at 0
+   * - Scan shift and the switch to capture
+     - ``isolation_engine_shift_slow.lib``, ``_shift_typ.lib``,
+       ``_shift_fast.lib``
+     - ``clk`` and ``ring_clk`` both 25 MHz (40 ns) from the tester
+     - ``test_mode`` at 1
+
+The shift models are written from ``timing_model_shift.sdc``, which is
+the shift constraints with one change besides the driving cells: the case
+analysis holds ``test_mode`` alone. With ``test_mode`` at 1 every clock
+gate is open and the resets bypass their synchronizers, so ``rst_n`` and
+``ring_rst_n`` have setup and hold arcs like the other inputs. ``scan_en``
+is left free, so that the model carries its setup and hold at the scan
+flops of both clocks, against which the chip times the switch between
+shift and capture. Every other input but ``test_mode`` has setup and hold
+arcs, and every output has its clock-to-output arcs. Because ``scan_en``
+is free, the capture paths are in the shift models too, timed at the
+shift clock, and the minimum period equals that of the functional models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, base / ECO revision
+     - ``ring_clk``, base / ECO revision
+   * - slow
+     - 6.080 / 6.081 ns
+     - 3.683 / 3.682 ns
+   * - typ
+     - 3.886 / 3.874 ns
+     - 2.347 / 2.347 ns
+   * - fast
+     - 2.579 / 2.580 ns
+     - 1.602 / 1.602 ns
+
+Both periods lie far below the 40 ns of the shift clock. The shift models
+carry the 5% on-chip variation as the functional ones do (section Release
+1.2), so the chip applies no derate of its own in either mode. No view
+times capture at 160 MHz with ``test_mode`` at 1.
+
+``make check-handoff-1.3`` compares every arc of every model, functional
+and shift, with the block's derated timing at the same corner, on the
+handed-off parasitics and the model's own SDC, at three points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Input slews
+     - Output loads
+   * - Ideal
+     - 0
+     - 0.020 pF (the SDC's) plus each net
+   * - Slow driver
+     - 0.300 ns
+     - 0.100 pF plus each net
+   * - The SDC's drivers
+     - what ``sg13g2_buf_4`` gives each input, 0.030 to 0.086 ns at slow
+     - 0.020 pF plus each net
+
+Setup, hold, late and early clock-to-output and the insertion of both
+clocks must agree within 10 ps. Every arc of a model must match a check or
+an arrival of the block and the reverse, so a model that loses the arcs of
+``scan_en`` fails. ``test_mode`` has no arcs in either mode, and
+``scan_en`` and ``scan_in`` none in the functional one, since the block
+times no path from them there. The minimum period and pulse width are not
+compared. On the 1.3 views of the working build every line passed, as it
+had on the 1.2 layouts, where the largest difference was 3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Lines passed
+     - Failed
+   * - Base
+     - 665
+     - 0
+   * - ECO
+     - 665
+     - 0
+
+Spare cells
+~~~~~~~~~~~
+
+Both 1.3 layouts hold 214 spare groups in their base layers, placed into
+free sites of the routed 1.2 layouts (the specification, section Spare
+cells). Every instance of a group is named ``spare_gNNN_`` followed by its
+kind and number, such as ``spare_g017_nand2_2_0`` or ``spare_g017_tie_1``,
+and the tie nets ``spare_gNNN_low_K``, so that a script finds them by the
+prefix ``spare_``. Each group has one each of ``inv_2``, ``inv_4``,
+``buf_4``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_1``, ``xnor2_1``,
+``mux2_2`` and ``sdfrbpq_2``, and three ``tielo`` cells that hold its 23
+inputs low. Outputs are open. The cells and tie nets are marked
+dont_touch in the database, so that no repair, resizing or removal takes
+them. ``isolation_engine_spares.csv`` in the views lists them, and
+``make check-spares`` checks the groups on the layouts.
+
+A change that uses spares is made in metal alone:
+
+* It may redraw signal wires and vias on Metal1 to Metal5 (Via1 to Via4)
+  and nothing else. Cells, fill cells, contacts and the wiring inside
+  cells are base layers and stay as they are, as do the supply straps and
+  TopMetal1 and TopMetal2. An antenna must therefore be mended by a jump
+  to a higher layer near the gate, since a new diode is a base-layer
+  change.
+* The spares and tie nets are dont_touch, and the database refuses to
+  disconnect a pin of such a cell. Clear the mark on the cells and nets
+  that the change uses, make the change, and set it again on the spares
+  left unused.
+* An input is freed by taking it off its tie net: disconnect the pin from
+  ``spare_gNNN_low_K``, connect it to the new net and route both nets
+  again. The tie cell stays, with its other inputs or none.
+* An output is used by connecting it to the new net. Use ``inv_4`` or
+  ``buf_4`` for a wire longer than a few hundred micrometres, and keep to
+  the library's fanout limit of eight.
+* Route incrementally on the 1.3 database: disconnect and connect the
+  pins, destroy the wires of each net whose pins changed, then run the
+  global router incrementally and the detailed router. The router also
+  moves nearby nets to make room, as it did when the ties of release 1.3
+  were routed (run record "R10 and E9: release 1.3"), so compare every
+  net's wiring with the 1.3 DEF afterwards, clock nets first, and extract
+  and time every mode at every corner again.
+* Sign-off's ``[frozen]`` table of that change keeps ``base_layers``
+  against the 1.3 layout (``start`` its DEF). It passes only if every
+  cell, fill included, is the same cell in the same place.
+
+The spare flip-flop needs more care, because its clock and reset are
+tied low:
+
+* Its ``CLK`` joins a leaf net of the ``clk`` tree near it, one whose
+  buffer drives fewer than eight sinks, since the tree's leaves are
+  clustered at eight at most. The leaf must carry the right clock: many
+  leaves near a spare are behind a clock gate (such as
+  ``clknet_leaf_5__000793_``), and a flop that must run every cycle needs
+  an ungated ``clknet_leaf_*_clk`` net. Some spares have no ungated leaf
+  with room within 100 um, and then a spare ``buf_4`` can drive a new
+  leaf from the nearest one. Its skew against the registers it talks to,
+  and hold at the fast corner on every path into and out of it, must then
+  be checked, as the tree was balanced without it. Sign-off's frozen
+  ``clock_tree`` check counts the spare flip-flops as added registers
+  already (the 1.3 configurations list them under ``except``), and the
+  change's configuration names the new sink in its reason.
+* Its ``RESET_B`` joins the reset net of its clock domain, the output of
+  the domain's reset synchronizer or a buffer of that net, or it stays in
+  reset.
+* Its ``SCE`` and ``SCD`` stay tied low unless the flop is stitched into a
+  chain, which changes that chain's length and order. The scan shift
+  simulation (``make check-scan`` with the new chain file) must then be
+  run again, and a flop left out of the chains is a loss of test coverage
+  that the change must state.
 

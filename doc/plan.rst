@@ -398,6 +398,85 @@ SRAM's hold and gives the read path the same time. The write path has
 several nanoseconds to spare. ``ring_clk`` has a tree of its own with no
 tight target, and ``scan_en`` gets a buffer tree.
 
+Spare cells
+-----------
+
+From release 1.3 both layouts carry groups of spare cells in their base
+layers, so that a late change of function can be made in metal alone. They
+are added to the routed 1.2 layouts in free sites, so no cell of 1.2 moves
+and the clock tree keeps its sinks. Each group holds one cell of each kind
+below and three tie-low cells, and every input is tied low. The flip-flop
+is then held in reset with its clock at 0, and no output drives anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Cell
+     - In the 1.2 netlist
+     - Use in a fix
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 21,615 inverters
+     - Polarity, and the stronger one drives a long wire
+   * - ``sg13g2_buf_4``
+     - 24,954 buffers
+     - A new or split load far away
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 8,589 and 8,380 (with the ``b`` forms)
+     - Gating and qualifying terms
+   * - ``sg13g2_a21oi_2``
+     - 3,814 (and 23,570 ``a22oi``)
+     - AND-OR-invert, the select and carry terms of the sums
+   * - ``sg13g2_o21ai_1``
+     - 7,916
+     - OR-AND-invert, the dual form
+   * - ``sg13g2_xnor2_1``
+     - 3,154 (and 2,034 ``xor2``)
+     - A compare or sum bit
+   * - ``sg13g2_mux2_2``
+     - 4
+     - A 2:1 select of a data bit or a setting
+   * - ``sg13g2_sdfrbpq_2``
+     - 22,889 ``sdfrbpq``
+     - A register with scan and the asynchronous reset of the design's
+       own flip-flops
+
+The library has ``o21ai`` and ``xnor2`` at drive 1 only. An XOR is an XNOR
+and one inverter, and an ``a22oi`` an ``a21oi`` and a NAND, so neither is
+in the group. Every cell left out of a group buys groups elsewhere, as
+explained below. The ten cells have 23 inputs, and a tie drives at most
+eight of them (the library's default fanout limit), so a group has 13
+instances.
+
+A cell is served by a group when every cell of the group lies within
+150 um of it, Manhattan, centre to centre. Spares must make up 1 to 2% of
+the block's instances (fillers left out), which allows about 220 groups.
+At 150 um a group can serve a diamond of 0.045 mm2 at best, and the core
+is 4.27 mm2, so even a perfect tiling needs about 95 groups. The
+flip-flop sets where a group can go, since it is 36 sites wide, and the
+routed 1.2 layouts have only 2,121 free spans that wide. The stage
+therefore offers a place for a group every 10 sites along each such span,
+and takes, one at a time, the place whose group would serve the most cells
+not yet served, up to 1.9% of the instances. The other cells of the group
+then go into the free sites nearest to its flip-flop, and each tie amid the
+inputs it holds.
+
+Free sites are not always free of wires. The routed layouts carry 125 mm
+of Metal1, and a spare placed under a Metal1 wire or a Via1 shorts it, so
+the router moves that net, and the nets around it, to mend the short. In a
+first trial the tie routes moved 1,787 nets of the base layout, 77 of them
+clock nets. So the small cells and ties take sites clear of routed Metal1,
+and of clock wiring up to Metal3 with 1 um to spare, where they can, and a
+flip-flop place under such wiring counts as serving 200 cells fewer. That
+left 527 moved nets, 12 of them clock leaves and none of the trunk.
+
+This does not serve every cell. The ingest column, the strip west of the
+spine and the spine's channels were placed at 85 to 95% local utilization,
+and 3,999 cells of the base layout have no span for the flip-flop within
+150 um at all (run record "R10 and E9: release 1.3"). The plan serves all
+but 9,550 cells of the base layout and 9,573 of the ECO layout, the
+furthest 330 um from a whole group.
+
 RTL freeze
 ----------
 

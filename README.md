@@ -8,9 +8,11 @@ sends the eight highest-ET candidates to the output serializer. It is one flat
 hard block, `isolation_engine`, in IHP SG13G2 with twelve 64 x 64 SRAMs and
 about 118,000 cells, and it has a second revision by ECO that moves the
 candidate pins to the north edge. Release 1.1 rounds the pileup correction
-to nearest, by a functional ECO on both routed revisions, and release 1.2
+to nearest, by a functional ECO on both routed revisions, release 1.2
 puts setup margin back on its paths by a timing ECO, with timing views that
-carry the block's on-chip variation.
+carry the block's on-chip variation, and release 1.3 puts spare cells into
+the base layers of both layouts and adds timing views of the scan shift
+mode.
 
 ![Routed layout](runs/final.png)
 
@@ -260,9 +262,9 @@ Open, or measured only in part:
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
-| `flow/` | One Tcl script per layout stage, with `settings.tcl`, the ECO, the functional ECO of release 1.1, the timing ECO of release 1.2 with its extraction, and the hand-off views |
+| `flow/` | One Tcl script per layout stage, with `settings.tcl`, the ECO, the functional ECO of release 1.1, the timing ECO of release 1.2 with its extraction, the spare stage of release 1.3 with its plan, and the hand-off views with the spare map |
 | `eco/` | Release 1.1: the RTL change as a patch, and the gate modules of the functional ECO with their constraints |
-| `scripts/` | Our own checks: floorplan, flow, slack, scan, clock tree, current density, hand-off views, the fanout tree report, and the timing correlation of release 1.2 |
+| `scripts/` | Our own checks: floorplan, flow, slack, scan, clock tree, current density, hand-off views, spare groups, the fanout tree report, the timing correlation of release 1.2, and the comparisons of routes and views between releases |
 | `signoff/` | Sign-off configurations of both revisions, the locked limits and the open items |
 | `doc/` | Specification, interface, integration notes, design review, verification |
 | `runs/` | Table of runs and a record of each that decided something |
@@ -279,12 +281,13 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make` | Synthesis, every layout stage of the base revision and the ECO, the functional ECO of release 1.1 and the timing ECO of release 1.2 on both, each redone when the content of its inputs changes (`make -j2` runs the two revisions' ECOs side by side) |
+| `make` | Synthesis, every layout stage of the base revision and the ECO, the functional ECO of release 1.1, the timing ECO of release 1.2 and the spare stage of release 1.3 on both, each redone when the content of its inputs changes (`make -j2` runs the two revisions' ECOs side by side) |
 | `make sim`, `make sim-1.1` | The testbench's runs in Verilator on the 1.0 and the 1.1 RTL |
 | `make ci` | The test command: what CI runs on every landing (34 minutes from a clean clone of `319b4e2` with an empty home folder on this machine, beside a DRC run on one core) |
-| `make signoff` | Release 1.2: the 1.0 and 1.1 layouts against their release hashes, then the whole sign-off run of each 1.2 revision and our own checks on it. `SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.1` and `make signoff-1.0` judge the earlier layouts |
-| `make handoff`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions of release 1.2 (`build/r12/handoff`), 1.1 (`build/r11/handoff`) or 1.0 (`build/handoff`) |
-| `make check-handoff-1.2` | The 1.2 views against the layouts and the block's own derated timing at each corner; `make check-handoff-1.1` and `make check-handoff` the 1.1 and 1.0 views |
+| `make signoff` | Release 1.3: the 1.0, 1.1 and 1.2 layouts against their release hashes, then the whole sign-off run of each 1.3 revision, our own checks on it and the spare check. `SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` judge the earlier layouts |
+| `make handoff`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions of release 1.3, with the shift models and the spare map (`build/r13/handoff`), 1.2 (`build/r12/handoff`), 1.1 (`build/r11/handoff`) or 1.0 (`build/handoff`) |
+| `make check-handoff-1.3` | The 1.3 views, functional and shift, against the layouts and the block's own derated timing at each corner, at three slews and loads; `make check-handoff-1.2`, `make check-handoff-1.1` and `make check-handoff` the earlier views |
+| `make check-spares` | The spare groups of both 1.3 layouts: mix, ties, open outputs, dont_touch, placement, share and spread |
 | `make report-trees` | Every net over 64 sinks with its buffers, depth and sink arrivals (`runs/r4_fanout_trees.csv`) |
 
 Open items stand in `signoff/pending`, each with its figure and reason.
