@@ -434,8 +434,12 @@ whose tie routes had not yet been kept off routed Metal1 and clock wiring.
        the wiring and time every mode and corner again, to mend antennas
        by a layer jump, and to choose an ungated leaf or drive a new one
        from a spare buffer.
-     - None: no metal-only change was rehearsed on a copy of the layout
-     - open
+     - ``tests/cases/metal_eco_rehearsal.tcl`` on a copy of the 1.3 base
+       layout (a spare inverter joined to a spare NAND input), then
+       sign-off's frozen check with ``base_layers``
+       (``tests/cases/metal_eco_rehearsal.toml``): 5 of 5 items passed, 2
+       nets rerouted
+     - passed
    * - S7
      - The notes gave 1.2's minimum periods and check results for the 1.3
        views, said that 1.3 keeps 1.2's timing, and the stage said that

@@ -484,6 +484,12 @@ A change that uses spares is made in metal alone:
   against the 1.3 layout (``start`` its DEF). It passes only if every
   cell, fill included, is the same cell in the same place.
 
+``tests/cases/metal_eco_rehearsal.tcl`` makes such a change on a copy of
+the base layout, among spares alone: it joins the output of
+``spare_g000_inv_2_0`` to input A of ``spare_g000_nand2_2_0``, taken off
+its tie. The router rerouted only those two nets, and the frozen check of
+``tests/cases/metal_eco_rehearsal.toml`` with ``base_layers`` passed.
+
 The spare flip-flop needs more care, because its clock and reset are
 tied low:
 

@@ -214,12 +214,34 @@ follows the table.
      - n/a
      - 0
      - n/a
+   * - R10
+     - ``d1e4986``
+     - Release 1.3 base, spare groups on R8's layout, release sign-off (DRC
+       main rules), clean clone
+     - +0.172
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.65
+   * - E9
+     - ``d1e4986``
+     - Release 1.3 ECO revision, spare groups on E7's layout, release
+       sign-off (DRC main rules), clean clone
+     - +0.171
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.65
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's
 DRC count. The picture ``final.png`` is the base layout of R4, and
 ``eco.png`` that of E2, each the flow's ``build/pnr`` picture scaled to
-800 pixels (``convert -resize 800x -colors 64``).
+800 pixels (``convert -resize 800x -colors 64``). ``spares.png`` shows the
+spare groups of R10's layout, drawn by ``flow/draw_spares.tcl`` and
+scaled the same way.
 
 Records
 -------
@@ -233,3 +255,4 @@ Records
 * :doc:`r5_e3_release`
 * :doc:`r6_e5_release_1_1`
 * :doc:`r8_e7_release_1_2`
+* :doc:`r10_e9_release_1_3`
