@@ -234,6 +234,15 @@ follows the table.
      - 0
      - 0
      - 2.65
+   * - R11
+     - ``4c5306a`` (R10's layout)
+     - Release 1.3 base, DRC with the extra rules only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's

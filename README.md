@@ -20,6 +20,110 @@ The picture is the routed base layout of run R4 (commit `9cc8d9e`): the SRAM
 pairs on the west, the ingest column with the keep-out, the six lanes and the
 output strip on the east edge.
 
+## Release 1.3
+
+Release 1.3 keeps the function of release 1.2 and makes both layouts ready
+for a late change in metal alone: `flow/spare_cells.tcl` puts 214 groups
+of spare cells into free sites of each routed 1.2 layout, with every input
+tied low, the outputs open and every spare kept from later repair
+(specification, section Spare cells). Its views add timing models of the
+scan shift mode, a fuller hand-off check and a spare cell map (integration
+notes, section Release 1.3). No cell of 1.2 moved, changed size or went,
+and the clock tree keeps its cells, places and sinks.
+
+Release 1.3 delivers both revisions, **signed off**. Its figures are those
+of runs R10 (base) and E9 (ECO revision) at commit `d1e4986`: a clean
+clone with an empty build folder, built by `make -j2` (17 min, every 1.0,
+1.1 and 1.2 DEF byte for byte as released, and both 1.3 DEFs byte for byte
+as in the working build), and judged by `make signoff
+SIGNOFF_FLAGS=--release` (54 min), which gave SIGNOFF PASS under the
+release bars on both 1.3 layouts (31 checks each, among them the frozen
+check against the 1.2 layout and release 1.2's goals), with
+`signoff/pending` empty (run record "R10 and E9: release 1.3"). The same
+target first checked that the 1.0, 1.1 and 1.2 layouts came out byte for
+byte as released, and our own checks passed on both 1.3 layouts. `make
+handoff` and `make check-handoff-1.3` followed in the same clone (1,330 of
+1,330 lines, and views equal to the working build's). CI passed on a clean
+clone of `4c5306a` with an empty home folder in 30 minutes, beside a DRC
+run; its 1.3 part runs both spare stages beside the 1.2 proofs, proves both
+1.3 netlists EQUIVALENT to the 1.1 RTL and runs the spare check. Later
+commits change only documents, records and test cases. The spare groups of
+the base layout are drawn in `runs/spares.png`.
+
+| Target | Release 1.3 bar | Base (R10) | ECO revision (E9) |
+| --- | --- | --- | --- |
+| Setup at slow | +0.15 ns on every path in `func`, shift as before | +0.172 ns (1.2: +0.172), shift +3.61 ns | +0.171 ns (1.2: +0.171), shift +3.61 ns |
+| Hold at fast | no worse than 1.2 (+0.0437 ns) | +0.0442 ns | +0.0442 ns |
+| Spare mix | inverters, buffer, NAND2, NOR2, AOI, OAI, XNOR2, mux, scan flop with reset, middle drives | 10 cells and 3 ties a group, 214 groups | the same |
+| Spare share | 1 to 2% of instances | 2,782 of 146,588, 1.90% | 2,782 of 146,983, 1.89% |
+| Spread | every cell within 150 um of a whole group | **missed**: 9,550 of 143,794 cells further, worst 330 um | **missed**: 9,573 of 144,189, worst 330 um |
+| Frozen against 1.2 | ports, clock tree, placement, pins, pin order, outline | passed: 2,782 cells added (2,140 spares, 642 ties), none removed, resized or moved; 1,168 nets rerouted, 642 of them the new tie nets | passed: 2,782 added, none removed, resized or moved; 1,169 nets rerouted |
+| Exceptions | no new multicycle or false path | 18, as in 1.2 | 18, as in 1.2 |
+| Power on the workload | within 1% of 1.2 | 135.09 mW (1.2: 135.08), spares' leakage 0.55 uW | 135.14 mW (1.2: 135.13) |
+| Static IR drop | within 1% of 1.2 | 0.087% (1.04 mV; 1.2: 0.087%) | 0.087% (1.05 mV), as 1.2 |
+| Wire length | | 10.209 m (1.2: 10.183) | 10.293 m (1.2: 10.266) |
+| Minimum period of `clk` in the views, slow | | 6.080 ns (1.2: 6.079), shift models the same | 6.081 ns (1.2: 6.080) |
+
+Closed in this release:
+
+- Spare cells in the base layers of both layouts, each group with its own
+  ties, named `spare_gNNN_`, dont_touch, clear of the SRAM halos and the
+  keep-out. `make check-spares` checks mix, ties, open outputs, dont_touch,
+  placement and share, and fails on a spare clock joined to the tree and
+  on a group taken out (test cases `spares_clock_joined.tcl`,
+  `spares_group_deleted.tcl`).
+- The tie routes keep off routed Metal1 and clock wiring where they can:
+  527 and 528 existing nets were rerouted, 12 clock leaves each and no
+  trunk, and the models' arcs moved by at most 34 ps, the insertion of
+  `clk` by at most 5 ps.
+- Timing models of the shift mode at every corner (`scan_en` free,
+  `test_mode` held, both clocks at 25 MHz), and `make check-handoff-1.3`,
+  which compares every arc of every model, ring, scan and reset ports
+  included, with the block's derated timing at three slews and loads
+  within 10 ps (1,330 of 1,330 lines in the release clone), and fails on a bad
+  shift model (test case `handoff_bad_shift_model.tcl`).
+- A spare cell map in the views, and integration notes on how a
+  metal-only change uses the spares and joins a spare flip-flop to the
+  tree.
+- Equivalence of both 1.3 netlists with the 1.1 RTL by our proof in CI and
+  by sign-off's equivalence and RTL checks, and the bench at gate level.
+- Our own checks on both 1.3 layouts: scan shift through all 18 chains,
+  four-state outputs, clock insertion, skew and SRAM clock lead at three
+  corners, DC current density.
+- A review by a fresh reader (design review, section Release 1.3 review).
+
+Open, or measured only in part:
+
+- The spread target is missed. The routed 1.2 layouts leave no span wide
+  enough for the spare flip-flop within 150 um of 3,999 cells of the
+  ingest column, the strip west of the spine and the spine's channels,
+  and keeping the tie routes off the clock wiring costs another 3,318
+  cells (run record "R10 and E9: release 1.3", four trials). `make
+  check-spares` reports it as a miss and fails if a layout has more cells
+  out of reach than the counts that the Makefile records for it (9,550
+  and 9,573).
+- Sign-off's frozen `clock_tree` check counts the spare flip-flops as added
+  registers although their clocks are tied low, so both configurations
+  list `spare_g*_sdfrbpq_2_0` under `except`, with that reason.
+- The notes' procedure for a metal-only change was rehearsed once, on a
+  copy of the base layout with a change among spares alone (a spare
+  inverter into a spare NAND input), which passed sign-off's frozen
+  `base_layers` check against 1.3 and rerouted only the two nets it
+  touched. No change that reaches the design's own logic was tried.
+- The DRC deck's extra rules, which a release leaves out, ran afterwards
+  on the base layout only (run R11, on the working build's GDS, which
+  equals the release clone's but for its stream dates): 862 rules, no
+  marker, in 68 minutes. The same run on the ECO layout was not made: the
+  first release runs were lost to the machine's memory and run again,
+  and no time was left for another run of that length.
+- Everything listed as open under Release 1.2 and earlier still holds,
+  except the shift views and the hand-off check's slews and ports, which
+  this release closes.
+
+Release 1.3 still builds from this checkout with the earlier releases:
+`make release-1.3` rebuilds both 1.3 layouts, and `make check-release-1.2`
+compares the 1.2 DEFs with the hashes of R8 and E7.
+
 ## Release 1.2
 
 Release 1.2 keeps the function of release 1.1 and closes what its hand-off
@@ -98,11 +202,14 @@ Open, or measured only in part:
   routed, and undoes no round whose routed result is worse; sign-off
   judged the result.
 - The views are those of the functional mode: the scan ports have no arcs.
-  `make check-handoff-1.2` reads the tables at the session's clock slew
-  only, and does not compare the ring, scan and reset ports.
+  `make check-handoff-1.2` read the tables at the session's clock slew
+  only, and did not compare the ring, scan and reset ports (closed in
+  release 1.3, whose check now serves 1.2's views too).
 - The chip must not apply its own cell derate to the block's instance,
   which would derate the clock-to-output arcs twice.
-- CI takes 34 minutes with the 1.2 stage, above the aim of 30.
+- CI takes 34 minutes with the 1.2 stage, above the aim of 30 (30
+  minutes with the 1.3 stage, since release 1.3 runs the function checks
+  beside the flow).
 - Everything listed as open under Release 1.1 and 1.0 below still holds,
   except the pileup margin and the two timing-model items that this
   release closes.
@@ -283,7 +390,7 @@ design. Only its verdict SIGNOFF PASS counts as signed off.
 | --- | --- |
 | `make` | Synthesis, every layout stage of the base revision and the ECO, the functional ECO of release 1.1, the timing ECO of release 1.2 and the spare stage of release 1.3 on both, each redone when the content of its inputs changes (`make -j2` runs the two revisions' ECOs side by side) |
 | `make sim`, `make sim-1.1` | The testbench's runs in Verilator on the 1.0 and the 1.1 RTL |
-| `make ci` | The test command: what CI runs on every landing (34 minutes from a clean clone of `319b4e2` with an empty home folder on this machine, beside a DRC run on one core) |
+| `make ci` | The test command: what CI runs on every landing (30 minutes from a clean clone of `4c5306a` with an empty home folder on this machine, beside a DRC run) |
 | `make signoff` | Release 1.3: the 1.0, 1.1 and 1.2 layouts against their release hashes, then the whole sign-off run of each 1.3 revision, our own checks on it and the spare check. `SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` judge the earlier layouts |
 | `make handoff`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | GDS, LEF, timing models, SPEF, netlists, SDC and pin order of both revisions of release 1.3, with the shift models and the spare map (`build/r13/handoff`), 1.2 (`build/r12/handoff`), 1.1 (`build/r11/handoff`) or 1.0 (`build/handoff`) |
 | `make check-handoff-1.3` | The 1.3 views, functional and shift, against the layouts and the block's own derated timing at each corner, at three slews and loads; `make check-handoff-1.2`, `make check-handoff-1.1` and `make check-handoff` the earlier views |
