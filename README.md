@@ -46,9 +46,10 @@ handoff` and `make check-handoff-1.3` followed in the same clone (1,330 of
 1,330 lines, and views equal to the working build's). CI passed on a clean
 clone of `4c5306a` with an empty home folder in 30 minutes, beside a DRC
 run; its 1.3 part runs both spare stages beside the 1.2 proofs, proves both
-1.3 netlists EQUIVALENT to the 1.1 RTL and runs the spare check. Later
-commits change only documents, records and test cases. The spare groups of
-the base layout are drawn in `runs/spares.png`.
+1.3 netlists EQUIVALENT to the 1.1 RTL and runs the spare check. The
+commits after `d1e4986` add documents, records, test cases, and the
+picture and comparison scripts, none of them an input of a build stage.
+The spare groups of the base layout are drawn in `runs/spares.png`.
 
 | Target | Release 1.3 bar | Base (R10) | ECO revision (E9) |
 | --- | --- | --- | --- |
