@@ -241,9 +241,9 @@ Not done
   in sign-off's DRC check alone on the working build's base layout (run
   R11): 862 rules, no marker, in 68 minutes. That GDS equals R10's but for
   its stream dates (``scripts/compare_gds.py``). The run on the ECO layout
-  (E10) was not made, since the release runs had to be repeated and no
-  time was left for it; only the release runs' main rules judged that
-  layout.
+  was started afterwards and stopped unfinished after 65 minutes, at the
+  end of the session's time, since the release runs had to be repeated.
+  Only the release runs' main rules have judged that layout.
 - The metal-only change of the integration notes was rehearsed only among
   spares (``tests/cases/metal_eco_rehearsal.tcl``: a spare inverter into
   input A of the group's NAND, on a copy of R10's layout). The router

@@ -114,9 +114,10 @@ Open, or measured only in part:
 - The DRC deck's extra rules, which a release leaves out, ran afterwards
   on the base layout only (run R11, on the working build's GDS, which
   equals the release clone's but for its stream dates): 862 rules, no
-  marker, in 68 minutes. The same run on the ECO layout was not made: the
-  first release runs were lost to the machine's memory and run again,
-  and no time was left for another run of that length.
+  marker, in 68 minutes. The same run on the ECO layout was started
+  afterwards and stopped unfinished after 65 minutes, at the end of the
+  session's time, since the first release runs had been lost to the
+  machine's memory and run again. It is still to be made.
 - Everything listed as open under Release 1.2 and earlier still holds,
   except the shift views and the hand-off check's slews and ports, which
   this release closes.
