@@ -394,8 +394,8 @@ whose tie routes had not yet been kept off routed Metal1 and clock wiring.
      - serious
      - The check reads the pin's own use and direction. Overlaps and
        site alignment are sign-off's placement check on every layout.
-       The recorded count is a regression bound, and the miss stands in
-       the README.
+       The recorded count is a regression bound, and the miss is listed
+       as open (release notes, section Release 1.3).
      - Test cases ``spares_clock_joined.tcl`` and
        ``spares_group_deleted.tcl``; sign-off's placement check in R10
        and E9
@@ -407,9 +407,9 @@ whose tie routes had not yet been kept off routed Metal1 and clock wiring.
        sites can meet it. ``signoff/pending`` does not list it.
      - serious
      - None possible without moving cells. The miss, its figure and its
-       cause stand in the README and the specification. The release
-       keeps ``signoff/pending`` empty, as its bars require, and
-       ``check-spares`` holds each layout to its count.
+       cause stand in the specification and the release notes (section
+       Release 1.3). The release keeps ``signoff/pending`` empty, as its
+       bars require, and ``check-spares`` holds each layout to its count.
      - ``make check-spares``
      - open
    * - S5

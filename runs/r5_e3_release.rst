@@ -59,19 +59,19 @@ Verdicts
 (590 rules, no marker) and left out the extra rules, as it does for a
 design of over 10,000 cells.
 
-Figures against the README and the recorded rows
-------------------------------------------------
+Figures against the release notes and the recorded rows
+-------------------------------------------------------
 
 Every figure of ``runs/signoff.csv`` (14 for each revision) came out
 within 3 parts per million of its row, and sign-off's record check passed
-on all 16 items of each run. The figures that the README quotes are the
-same:
+on all 16 items of each run. The figures that the release notes quote
+(section Release 1.0) are the same:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - README (R4, E2)
+     - Release notes (R4, E2)
      - R5
      - E3
    * - Setup slack, worst over modes and corners
