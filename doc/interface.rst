@@ -178,7 +178,9 @@ column, lower first. An empty slot is all zero.
    * - 25
      - Isolated (1 when the seed passes the isolation test of the
        specification, section Isolation, whose pileup release 1.1 rounds
-       to nearest and release 1.0 truncated)
+       to nearest and release 1.0 truncated). From release 1.4 it is 0
+       whenever bit 31 (flag bit 15 of the seed tower, full-scale ET) is 1.
+       Releases 1.0 to 1.3 report the test alone.
    * - 28:26
      - Hadronic fraction code of the seed tower
    * - 31:29

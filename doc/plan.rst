@@ -66,8 +66,18 @@ The pileup ``(p + 16) >> 5`` is ``p`` rounded to the nearest whole ET, with
 halves rounded up. It is at most ``(255 * 255 + 16) >> 5 = 2032`` and fits
 11 bits. The largest median that an event can give is 252, so events reach
 a pileup of 2,008 at most. Both sides of the last comparison are exact unsigned integers (up
-to 31 bits on the left and 22 on the right). The isolated bit of the
-candidate is ``pass``. For example, with ``m = 0``, ``E = 200`` and
+to 31 bits on the left and 22 on the right). Up to release 1.3 the
+isolated bit of the candidate is ``pass``. From release 1.4 it is
+
+.. code-block:: text
+
+   isolated = pass  and not  flags[15] of the seed tower
+
+The front end sets flag bit 15 (the highest of bits 15:13) on a tower whose
+ET reached full scale. The sums around such a seed can't be trusted, so it is
+never reported as isolated, whatever ``pass`` is. Its other fields, its
+rank and its slot are as before. Flags 13 and 14, and flag 15 of any other
+tower of the window, play no part. For example, with ``m = 0``, ``E = 200`` and
 ``A = 30``, shift 7 and threshold 26 give ``3840 < 5200`` and pass, as do
 shift 8 and threshold 52 (``7680 < 10400``), while shift 8 with threshold 26
 fails.
@@ -98,6 +108,24 @@ shift 4 and threshold 3:
      - 8
      - 128, below
      - 1
+
+The releases differ in these two rules only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Pileup
+     - Isolated bit
+   * - 1.0
+     - ``p >> 5``, truncated
+     - ``pass``
+   * - 1.1 to 1.3
+     - ``(p + 16) >> 5``, rounded
+     - ``pass``
+   * - 1.4
+     - ``(p + 16) >> 5``, rounded
+     - ``pass`` and not flag bit 15 of the seed tower
 
 Median density
 ~~~~~~~~~~~~~~
