@@ -214,6 +214,57 @@ final-1.3: $(R13_PNR_DIR)/final.gds
 eco-1.3: $(R13_PNR_DIR)/eco.gds
 release-1.3: release-1.2 final-1.3 eco-1.3
 
+# Release 1.4
+# A seed whose tower reached full scale is never isolated. The change is a
+# patch on the copy of the 1.1 RTL, synthesized as a whole for sign-off's
+# equivalence and RTL checks, and made in metal alone on both routed 1.3
+# layouts by gates of their spare groups.
+R14_DIR := $(BUILD)/r14
+R14_RTL := $(patsubst rtl/%,$(R14_DIR)/rtl/%,$(RTL))
+R14_SYNTH_DIR := $(R14_DIR)/synth
+R14_PNR_DIR := $(R14_DIR)/pnr
+R14_DEFINES := PILEUP_ROUNDING SATURATED_SEED
+
+$(R14_RTL) &: $(R11_RTL) eco/saturated_seed.patch
+	rm -rf $(R14_DIR)/rtl
+	mkdir -p $(R14_DIR)/rtl
+	cp $(R11_RTL) $(R14_DIR)/rtl/
+	patch -s -p1 -d $(R14_DIR) < eco/saturated_seed.patch
+
+$(R14_DIR)/design.json: design.json scripts/release_design.py $(R14_RTL)
+	scripts/release_design.py $(R14_DIR)/rtl $@ $(R14_DEFINES)
+
+$(eval $(call stamp,r14_synth,$(R14_RTL) constraints/flow.sdc tools/synth.tcl,$(SYNTH_VERSION)))
+
+$(R14_SYNTH_DIR)/$(TOP).v &: $(HASH_DIR)/r14_synth
+	@mkdir -p $(R14_SYNTH_DIR) $(LOG_DIR)
+	BUILD=$(R14_DIR) $(SYNTH) $(R14_RTL) 2>&1 | tee $(LOG_DIR)/r14_synth.log
+
+# $(call metal_eco,LAYOUT)
+define metal_eco
+$(call stamp,r14_$(1),flow/metal_eco.tcl flow/spare_settings.tcl $(FLOW_SETTINGS) \
+  $(EXTRACT_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl constraints/func.sdc $(R13_PNR_DIR)/$(1).odb \
+  $(R13_PNR_DIR)/parasitics/$(1)_slow.spef $(R13_PNR_DIR)/parasitics/$(1)_fast.spef,$(PNR_VERSION) $(EXTRACT_VERSION))
+
+$(R14_PNR_DIR)/$(1).odb $(R14_PNR_DIR)/$(1).def $(R14_PNR_DIR)/$(1).v $(R14_PNR_DIR)/$(1)_power.v \
+  $(R14_PNR_DIR)/$(1).gds $(R14_PNR_DIR)/$(1).png $(R14_PNR_DIR)/parasitics/$(1)_slow.spef \
+  $(R14_PNR_DIR)/parasitics/$(1)_typ.spef $(R14_PNR_DIR)/parasitics/$(1)_fast.spef &: $(HASH_DIR)/r14_$(1)
+	@mkdir -p $(R14_PNR_DIR) $(LOG_DIR)
+	BUILD=$(R14_DIR) ECO_START=$(R13_PNR_DIR)/$(1).odb ECO_PARASITICS=$(R13_PNR_DIR)/parasitics \
+	  ECO_EXTRACT="$(EXTRACT)" $(PNR_ECO) flow/metal_eco.tcl 2>&1 | \
+	  tee $(LOG_DIR)/r14_$(1).log
+endef
+
+$(eval $(call metal_eco,final))
+$(eval $(call metal_eco,eco))
+
+.PHONY: rtl-1.4 synth-1.4 final-1.4 eco-1.4 release-1.4
+rtl-1.4: $(R14_RTL) $(R14_DIR)/design.json
+synth-1.4: $(R14_SYNTH_DIR)/$(TOP).v
+final-1.4: $(R14_PNR_DIR)/final.gds
+eco-1.4: $(R14_PNR_DIR)/eco.gds
+release-1.4: release-1.3 rtl-1.4 synth-1.4 final-1.4 eco-1.4
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
@@ -247,6 +298,18 @@ $(R11_SIM_DIR)/V$(TOP)_tb: $(MODELS) $(R11_RTL) $(BENCH)
 .PHONY: sim-1.1
 sim-1.1: $(R11_SIM_DIR)/V$(TOP)_tb
 	scripts/run_bench.sh $< $(R11_SIM_DIR)
+
+# Testbench on the release 1.4 RTL, with the model's rules of release 1.4
+R14_SIM_DIR := $(R14_DIR)/sim
+
+$(R14_SIM_DIR)/V$(TOP)_tb: $(MODELS) $(R14_RTL) $(BENCH)
+	@mkdir -p $(R14_SIM_DIR) $(LOG_DIR)
+	$(SIM_BUILD) $(addprefix -D,$(R14_DEFINES)) -Mdir $(R14_SIM_DIR) --top-module $(TOP)_tb $^ 2>&1 | \
+	  tee $(LOG_DIR)/r14_sim_build.log
+
+.PHONY: sim-1.4
+sim-1.4: $(R14_SIM_DIR)/V$(TOP)_tb
+	scripts/run_bench.sh $< $(R14_SIM_DIR)
 
 # Lint
 # The clock gate's model is a latch by design.

@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow spare_settings.tcl]
 
 set database $::env(SPARE_DB)
+set patch [expr {[info exists ::env(SPARE_PATCH)] ? $::env(SPARE_PATCH) : ""}]
+if {$patch ni {"" saturated_seed}} {
+  puts "FAIL spares: no patch is named $patch"
+  exit 1
+}
 if {![file exists $database]} {
   puts "FAIL spares: $database is missing"
   exit 1
@@ -66,6 +71,138 @@ set spares [llength [concat {*}[dict values $groups]]]
 result [expr {![dict exists $groups ""]}] \
   "spare names: every spare belongs to a group ${spare_prefix}gNNN_"
 
+# Spares in use
+# From release 1.4 the saturated-seed patch (SPARE_PATCH=saturated_seed)
+# uses spares at the output register of each candidate slot of a word. The
+# isolated bit's D input must come from a mux2 (flag on S, the old bit on
+# A0, A1 on its tie), or from a NOR2 or an AOI21 after an inverter of the
+# old bit, the flag on B or B1, all of one group. The flag is the net at
+# the D input of the slot's flag register. Every other spare stays free.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      lappend loads "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [lsort $loads]
+}
+
+proc group_of {inst} {
+  regexp "^${::spare_prefix}(g\[0-9\]+)_" [plain_name $inst] -> group
+  return $group
+}
+
+proc on_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::spare_tie &&
+    [group_of [$driver getInst]] eq [group_of [$iterm getInst]]}]
+}
+
+set used {}
+set use_faults {}
+set use_text {}
+if {$patch eq "saturated_seed"} {
+  set forms {
+    sg13g2_mux2_2 {X {S flag A0 isolated A1 tie}}
+    sg13g2_nor2_2 {Y {B flag A inverted}}
+    sg13g2_a21oi_2 {Y {B1 flag A1 inverted A2 inverted}}
+  }
+  for {set slot 0} {$slot < 4} {incr slot} {
+    set bit [expr {32 * $slot + 25}]
+    set register [$block findInst "u_output.cand_data\[$bit\]\$_DFF_PP0_"]
+    set flag_register [$block findInst "u_output.cand_data\[[expr {$bit + 6}]\]\$_DFF_PP0_"]
+    if {$register eq "NULL" || $flag_register eq "NULL"} {
+      lappend use_faults "slot $slot has no output registers"
+      continue
+    }
+    set output [[$register findITerm D] getNet]
+    set flag [[$flag_register findITerm D] getNet]
+    set driver [expr {$output eq "NULL" ? "NULL" : [driver_of $output]}]
+    if {$driver eq "NULL" || ![string match "${spare_prefix}*" [plain_name [$driver getInst]]]} {
+      lappend use_faults "cand_data\[$bit\] D is not driven by a spare"
+      continue
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {![dict exists $forms $master] || [[$driver getMTerm] getName] ne [lindex [dict get $forms $master] 0]} {
+      lappend use_faults "cand_data\[$bit\] D is driven by [plain_name $gate] ($master), which the patch does not use"
+      continue
+    }
+    lappend used $gate
+    if {[loads_of $output] ne [list "[plain_name $register]/D"]} {
+      lappend use_faults "[plain_name $gate] drives [join [loads_of $output] {, }], the patch only cand_data\[$bit\] D"
+    }
+    set old_net ""
+    foreach {pin role} [lindex [dict get $forms $master] 1] {
+      set iterm [$gate findITerm $pin]
+      set net [$iterm getNet]
+      set where "[plain_name $gate]/$pin"
+      switch $role {
+        flag {
+          if {$net ne $flag} {
+            lappend use_faults "$where is on [expr {$net eq "NULL" ? "no net" : [plain_name $net]}], the patch puts the flag of cand_data\[[expr {$bit + 6}]\] there"
+          }
+        }
+        tie {
+          if {![on_tie $iterm]} {
+            lappend use_faults "$where is not on a tie of its group"
+          }
+        }
+        isolated {
+          set old_net $net
+        }
+        inverted {
+          set inverter [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+          if {$inverter eq "NULL" || [[[$inverter getInst] getMaster] getName] ni {sg13g2_inv_2 sg13g2_inv_4} ||
+              [group_of [$inverter getInst]] ne [group_of $gate]} {
+            lappend use_faults "$where is not driven by an inverter of its group"
+            continue
+          }
+          set inverter_inst [$inverter getInst]
+          if {[lsearch -exact $used $inverter_inst] < 0} {
+            lappend used $inverter_inst
+            set old_net [[$inverter_inst findITerm A] getNet]
+            set expected [lsort [lmap {loaded_pin loaded_role} [lindex [dict get $forms $master] 1] {
+              expr {$loaded_role eq "inverted" ? "[plain_name $gate]/$loaded_pin" : [continue]}
+            }]]
+            if {[loads_of $net] ne $expected} {
+              lappend use_faults "[plain_name $inverter_inst] drives [join [loads_of $net] {, }], the patch only [join $expected {, }]"
+            }
+          }
+        }
+      }
+    }
+    # The old isolated bit comes from the design's own logic and now
+    # feeds the spare alone
+    if {$old_net eq "" || $old_net eq "NULL"} {
+      lappend use_faults "slot $slot: the old isolated bit reaches no spare input"
+    } else {
+      set old_driver [driver_of $old_net]
+      if {$old_driver eq "NULL" || [string match "${spare_prefix}*" [plain_name [$old_driver getInst]]]} {
+        lappend use_faults "slot $slot: [plain_name $old_net] is not driven by the design's own logic"
+      } elseif {[llength [loads_of $old_net]] != 1} {
+        lappend use_faults "slot $slot: [plain_name $old_net] drives [join [loads_of $old_net] {, }]"
+      }
+    }
+    lappend use_text "slot $slot [string map {sg13g2_ ""} $master] of [group_of $gate]"
+  }
+}
+set used_groups [lsort -unique [lmap inst $used {group_of $inst}]]
+
 # Mix and ties
 # A group is whole when it holds the mix, one tie for every eight of its
 # inputs, every input on a tie net of its own group, no load on any output
@@ -100,11 +237,17 @@ dict for {group members} $groups {
     lappend mix_faults "$group holds [lsort -stride 2 $found]"
     set ok 0
   }
+  if {[lsearch -exact $used_groups $group] >= 0} {
+    set ok 0
+  }
   foreach inst $members {
     set is_tie [expr {[[$inst getMaster] getName] eq $spare_tie}]
     if {![$inst isDoNotTouch]} {
       lappend kept_faults "[plain_name $inst] is not dont_touch"
       set ok 0
+    }
+    if {[lsearch -exact $used $inst] >= 0} {
+      continue
     }
     foreach iterm [$inst getITerms] {
       # The pin's own use decides, since a clock pin on a clock net reads
@@ -161,12 +304,16 @@ dict for {group members} $groups {
     lappend whole $group
   }
 }
+if {$patch ne ""} {
+  result [expr {[llength $use_faults] == 0}] [expr {[llength $use_faults] ? "spare use: [faults_text $use_faults]" :
+    "spare use: [llength $used] spares in [llength $used_groups] groups as the patch says, [join $use_text {, }]"}]
+}
 result [expr {[llength $mix_faults] == 0}] [expr {[llength $mix_faults] ? "spare mix: [faults_text $mix_faults]" :
   "spare mix: [dict size $groups] groups, each [lsort -stride 2 $expected]"}]
 result [expr {[llength $tie_faults] == 0}] [expr {[llength $tie_faults] ? "spare ties: [faults_text $tie_faults]" :
-  "spare ties: every input on a tie of its own group, at most $tie_fanout a tie"}]
+  "spare ties: every input on a tie of its own group, at most $tie_fanout a tie[expr {[llength $used] ? ", but those of the spares in use" : ""}]"}]
 result [expr {[llength $output_faults] == 0}] [expr {[llength $output_faults] ? "spare outputs: [faults_text $output_faults]" :
-  "spare outputs: all open"}]
+  "spare outputs: all open[expr {[llength $used] ? " but those of the spares in use" : ""}]"}]
 result [expr {[llength $kept_faults] == 0}] [expr {[llength $kept_faults] ? "spare dont_touch: [faults_text $kept_faults]" :
   "spare dont_touch: every spare and tie net"}]
 

@@ -1,0 +1,43 @@
+# Sign-off of the isolation engine, base revision at release 1.4
+include = ["signoff/isolation_engine.limits.toml", "signoff/isolation_engine.shared.toml"]
+design = "build/r14/design.json"
+patience = 3
+
+# The layout with the saturated-seed rule in spare gates, beside the 1.3
+# layout that it starts from
+[vars]
+layouts = "build/r14/pnr"
+layout = "final"
+start = "build/r13/pnr/final"
+
+[files]
+synth = "build/r14/synth/isolation_engine.v"
+def = "$layouts/$layout.def"
+gds = "$layouts/$layout.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Frozen since release 1.3
+# Only metal and via layers may change: spare gates take the new logic
+# where they stand.
+[frozen]
+start = "$start.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline", "base_layers"]
+
+# Targets of release 1.4, those of release 1.3
+# Setup margin on every path at slow, and hold no worse than release 1.2,
+# whose worst hold slack at fast was 0.0437 ns on an SRAM data input
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0436
