@@ -35,6 +35,18 @@ package isolation_model_pkg;
     return rounding ? "release 1.1, pileup (p + 16) >> 5" : "release 1.0, pileup p >> 5";
   endfunction
 
+  // Isolated bit: release 1.4 clears it on a seed whose tower has flag bit
+  // 15 (full-scale ET), and earlier releases report the test alone
+`ifdef SATURATED_SEED
+  localparam bit SATURATED_SEED_RULE = 1'b1;
+`else
+  localparam bit SATURATED_SEED_RULE = 1'b0;
+`endif
+
+  function automatic string isolated_rule_name(bit saturation);
+    return saturation ? "release 1.4, pass and not flag 15 of the seed" : "releases 1.0 to 1.3, pass";
+  endfunction
+
   // p = m * area[h] has 5 fraction bits
   function automatic int pileup_of(int p, bit rounding);
     return rounding ? (p + 16) >> 5 : p >> 5;
@@ -51,6 +63,8 @@ package isolation_model_pkg;
     int p;
     int pileup;
     longint remainder;
+    bit pass;
+    bit saturated;
   } isolation_terms_t;
 
   class isolation_settings;
@@ -100,6 +114,7 @@ package isolation_model_pkg;
   class isolation_model;
     int lanes;
     bit rounding = PILEUP_ROUNDING_RULE;
+    bit saturation = SATURATED_SEED_RULE;
 
     // Last event and its results, kept for tests and debugging
     event_t towers;
@@ -210,12 +225,14 @@ package isolation_model_pkg;
       last_terms.p = p;
       last_terms.pileup = pileup_of(p, rounding);
       last_terms.remainder = remainder;
+      last_terms.pass = pass;
+      last_terms.saturated = towers[r0][16 * c0 + 15];
 
       candidate = '0;
       candidate[13:0] = 14'(core);
       candidate[19:14] = 6'(r0);
       candidate[24:20] = 5'(c0);
-      candidate[25] = pass;
+      candidate[25] = pass && !(saturation && last_terms.saturated);
       candidate[31:26] = towers[r0][16 * c0 + 10 +: 6];
     endfunction
 
@@ -308,6 +325,8 @@ package isolation_model_pkg;
     int shifts [3] = '{7, 8, 8};
     int thresholds [3] = '{26, 52, 26};
     bit passes [3] = '{1, 1, 0};
+    bit [2:0] seed_flags [4] = '{3'b100, 3'b111, 3'b011, 3'b000};
+    bit flagged_passes [4];
 
     model = new();
     misses = 0;
@@ -342,6 +361,36 @@ package isolation_model_pkg;
         misses++;
       end
     end
+
+    // seed flags under both isolated bit rules
+    for (int rule = 0; rule < 2; rule++) begin
+      model.saturation = 1'(rule);
+      flagged_passes = '{rule == 0, rule == 0, 1'b1, 1'b1};
+      s.shift = 4'd7;
+      foreach (s.threshold[6][b])
+        s.threshold[6][b] = 8'd26;
+      towers[11][16 * 10 + 15] = 1'b1;
+      towers[10][16 * 13 + 15] = 1'b1;
+      foreach (seed_flags[i]) begin
+        towers[10][16 * 10 + 13 +: 3] = seed_flags[i];
+        cands = model.evaluate(towers, s);
+        if (model.seed_count != 1 || cands[0][25] != flagged_passes[i] || cands[0][31:29] != seed_flags[i]) begin
+          $display("model example: %s, seed flags %b gives %h", isolated_rule_name(1'(rule)), seed_flags[i],
+                   cands[0]);
+          misses++;
+        end
+      end
+
+      // a failing seed stays failing with the flag
+      s.shift = 4'd8;
+      towers[10][16 * 10 + 13 +: 3] = 3'b100;
+      cands = model.evaluate(towers, s);
+      if (cands[0][25] != 1'b0 || model.terms[0].pass || !model.terms[0].saturated) begin
+        $display("model example: %s, failing flagged seed gives %h", isolated_rule_name(1'(rule)), cands[0]);
+        misses++;
+      end
+    end
+    model.saturation = SATURATED_SEED_RULE;
 
     // m = 20, area 51, E = 45, A = 40, shift 4 and threshold 3, on the
     // rounding boundary: p = 1020, pileup 31 and rem 9 fail when truncated,
