@@ -139,6 +139,8 @@ module isolation_engine_tb;
     cands_t alternatives [$];
     int generation;
     bit [15:0] matched;
+    int flagged_passing [$];
+    int flagged_failing [$];
   endclass
 
   expected_event outputs [$];
@@ -153,6 +155,8 @@ module isolation_engine_tb;
   int ignored_rows = 0;
   int applies = 0;
   int frozen_accesses = 0;
+  int flagged_passing = 0;
+  int flagged_failing = 0;
 
   // Ring model, bits 7:0 are the status count
   chain_t chain_image = '0;
@@ -275,8 +279,24 @@ module isolation_engine_tb;
       either_events++;
     end
 
-    foreach (expected.allowed[i])
-      expected.alternatives.push_back(reference.evaluate(event_rows, versions[expected.allowed[i]]));
+    foreach (expected.allowed[i]) begin
+      cands_t cands;
+      int passing;
+      int failing;
+      cands = reference.evaluate(event_rows, versions[expected.allowed[i]]);
+      passing = 0;
+      failing = 0;
+      foreach (cands[j])
+        if (cands[j] != 0 && reference.terms[j].saturated) begin
+          if (reference.terms[j].pass)
+            passing++;
+          else
+            failing++;
+        end
+      expected.alternatives.push_back(cands);
+      expected.flagged_passing.push_back(passing);
+      expected.flagged_failing.push_back(failing);
+    end
     outputs.push_back(expected);
   endfunction
 
@@ -387,6 +407,14 @@ module isolation_engine_tb;
           current = '{expected.allowed[i]};
           current_gen++;
         end
+
+    // flagged seeds of the first setting that matched
+    for (int i = 0; i < expected.alternatives.size(); i++)
+      if (matched[i]) begin
+        flagged_passing += expected.flagged_passing[i];
+        flagged_failing += expected.flagged_failing[i];
+        break;
+      end
     void'(outputs.pop_front());
   endfunction
 
@@ -1304,7 +1332,9 @@ module isolation_engine_tb;
     endfunction
 
     // Windows of the planned seeds, then the towers outside them for median m.
-    // Returns null when no such event exists.
+    // Returns null when no such event exists. The seeds never carry flag 15,
+    // which from release 1.4 on would clear their isolated bit and hide the
+    // pileup rule.
     function tower_event build(int m);
       tower_event ev;
       bit in_window [ROWS][COLS];
@@ -1341,9 +1371,10 @@ module isolation_engine_tb;
         for (int dr = -3; dr <= 3; dr++)
           for (int dc = -3; dc <= 3; dc++) begin
             in_window[seeds[i].row + dr][seeds[i].col + dc] = 1'b1;
-            if (dr == 0 && dc == 0)
+            if (dr == 0 && dc == 0) begin
               ev.put(seeds[i].row, seeds[i].col, values.pop_front());
-            else if (dr >= -1 && dr <= 1 && dc >= -1 && dc <= 1)
+              ev.rows[seeds[i].row][16 * seeds[i].col + 15] = 1'b0;
+            end else if (dr >= -1 && dr <= 1 && dc >= -1 && dc <= 1)
               ev.put(seeds[i].row + dr, seeds[i].col + dc, values.pop_back());
             else
               ev.put(seeds[i].row + dr, seeds[i].col + dc, annulus.pop_back());
@@ -1578,13 +1609,19 @@ module isolation_engine_tb;
   endfunction
 
   // Summary and verdict
+  bit flag_outcomes_required = 1'b0;
+
   task automatic finish_run();
     idle(2);
     wait_outputs();
     repeat (4)
       @(negedge clk);
-    $display("run %s seed %0d: %0d events, %0d words checked, %0d with either setting, %0d dropped, %0d restarts, %0d applies, %0d frozen accesses",
-             test_name, seed, events_done, words_checked, either_events, dropped_events, restarts, applies, frozen_accesses);
+    $display("run %s seed %0d: %0d events, %0d words checked, %0d with either setting, %0d dropped, %0d restarts, %0d applies, %0d frozen accesses, flag 15 on %0d seeds passing the test and %0d failing it",
+             test_name, seed, events_done, words_checked, either_events, dropped_events, restarts, applies, frozen_accesses,
+             flagged_passing, flagged_failing);
+    if (SATURATED_SEED_RULE && flag_outcomes_required && (flagged_passing == 0 || flagged_failing == 0))
+      fail($sformatf("%s: the isolated bit rule of release 1.4 met %0d flagged seeds passing the test and %0d failing it",
+                     test_name, flagged_passing, flagged_failing));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2355,6 +2392,7 @@ module isolation_engine_tb;
     version_images.push_back('0);
     current = '{0};
     $display("pileup rule: %s", pileup_rule_name(PILEUP_ROUNDING_RULE));
+    $display("isolated bit rule: %s", isolated_rule_name(SATURATED_SEED_RULE));
 
     misses = check_examples();
     if (misses != 0)
@@ -2363,10 +2401,12 @@ module isolation_engine_tb;
     case (test_name)
       "workload": begin
         watchdog_us = 200.0;
+        flag_outcomes_required = 1'b1;
         run_workload();
       end
       "late_seeds": begin
         watchdog_us = 200.0;
+        flag_outcomes_required = 1'b1;
         run_late_seeds();
       end
       "contents": begin
@@ -2399,6 +2439,7 @@ module isolation_engine_tb;
       end
       "random": begin
         watchdog_us = 500.0;
+        flag_outcomes_required = 1'b1;
         run_random();
       end
       "pileup_rounding": begin
