@@ -63,7 +63,8 @@
       "+test=reset_ring +seed=8",
       "+test=reset_both +seed=9",
       "+test=random +seed=10",
-      "+test=pileup_rounding +seed=11"
+      "+test=pileup_rounding +seed=11",
+      "+test=saturated_seed +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

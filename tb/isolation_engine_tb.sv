@@ -422,6 +422,14 @@ module isolation_engine_tb;
     if (checking)
       check_outputs(cycle);
 
+  // Output words as they leave, for runs that check them on their own
+  bit recording = 1'b0;
+  bit [127:0] observed_words [$];
+
+  always @(negedge clk)
+    if (recording && cand_valid === 1'b1)
+      observed_words.push_back(cand_data);
+
   // Ring model, stepped at each ring edge
   function automatic void count_frozen_access();
     if (chain_image[7:0] != 8'hff)
@@ -1582,6 +1590,201 @@ module isolation_engine_tb;
     endfunction
   endclass
 
+  // Saturated seed run
+  // Twelve seeds an event, each in a 7 x 7 window of its own on a grid 7
+  // apart. Areas are 0, so no pileup is subtracted, and with shift 4 and
+  // threshold 16 a seed passes exactly when its annulus is below its core.
+  // Cores lie in 900 to 1100 and seed ETs in 305 to 400, so the core order,
+  // which gives the output slot, and the seed order, which gives the lane,
+  // are chosen apart.
+  localparam int SATURATION_SEEDS = 12;
+
+  class saturation_seed;
+    int rank;
+    int row;
+    int col;
+    int core;
+    int annulus;
+    bit pass;
+    bit [2:0] flags;
+    bit [2:0] hadronic;
+    int window_flags;
+
+    function bit [31:0] candidate(bit saturation);
+      candidate = {flags, hadronic, pass && !(saturation && flags[2]), 5'(col), 6'(row), 14'(core)};
+    endfunction
+  endclass
+
+  class saturation_events;
+    stimulus gen;
+    isolation_settings s;
+    saturation_seed seeds [$];
+    int outcome_hits [OUTPUT_CANDS][4][2];
+    int rank_hits [SATURATION_SEEDS][4];
+    int flag_hits [4][2];
+
+    function new(stimulus generator);
+      gen = generator;
+      s = new();
+      s.seed_threshold = 10'd100;
+      s.shift = 4'd4;
+      foreach (s.edges[k])
+        s.edges[k] = 14'h3fff;
+      foreach (s.threshold[h, b])
+        s.threshold[h][b] = 8'd16;
+    endfunction
+
+    // total spread over the listed towers, none above 100
+    function void spread(tower_event ev, int rows [$], int cols [$], int total);
+      int values [$];
+      foreach (rows[i])
+        values.push_back(0);
+      while (total > 0) begin
+        int i;
+        int step;
+        i = gen.range(0, rows.size() - 1);
+        if (values[i] < 100) begin
+          step = gen.range(1, 100 - values[i]);
+          if (step > total)
+            step = total;
+          values[i] += step;
+          total -= step;
+        end
+      end
+      foreach (rows[i])
+        ev.put(rows[i], cols[i], values[i]);
+    endfunction
+
+    // Output slot j of event k gets outcome (j + k / 2) mod 4, where bit 0
+    // is the test's verdict and bit 1 flag 15 of the seed, and seed rank
+    // (j + 5k) mod 12. Eight events put every outcome in every slot in
+    // events of both parities, and sixteen put every outcome on every rank,
+    // so on every lane in both of its slots.
+    function tower_event build(int number);
+      tower_event ev;
+      int spots [$];
+      int cores [$];
+      int ranks [$];
+      int spare_ranks [$];
+      int row_offset;
+      int col_offset;
+      ev = gen.blank();
+      seeds.delete();
+      for (int i = 0; i < 18; i++)
+        spots.push_back(i);
+      gen.shuffle(spots);
+      row_offset = gen.range(0, 6);
+      col_offset = gen.range(0, 3);
+
+      // distinct cores, largest first
+      while (cores.size() < SATURATION_SEEDS) begin
+        int core;
+        bit taken;
+        core = gen.range(900, 1100);
+        taken = 1'b0;
+        foreach (cores[i])
+          if (cores[i] == core)
+            taken = 1'b1;
+        if (!taken)
+          cores.push_back(core);
+      end
+      cores.rsort();
+
+      for (int j = 0; j < OUTPUT_CANDS; j++)
+        ranks.push_back((j + 5 * number) % SATURATION_SEEDS);
+      for (int r = 0; r < SATURATION_SEEDS; r++)
+        if ((r - 5 * number % SATURATION_SEEDS + SATURATION_SEEDS) % SATURATION_SEEDS >= OUTPUT_CANDS)
+          spare_ranks.push_back(r);
+      gen.shuffle(spare_ranks);
+      ranks = {ranks, spare_ranks};
+
+      for (int i = 0; i < SATURATION_SEEDS; i++) begin
+        saturation_seed seed;
+        int outcome;
+        int seed_et;
+        int near_rows [$];
+        int near_cols [$];
+        int ring_rows [$];
+        int ring_cols [$];
+        seed = new();
+        seed.rank = ranks[i];
+        seed.row = 3 + row_offset + 7 * (spots[i] / 3);
+        seed.col = 3 + col_offset + 7 * (spots[i] % 3);
+        seed.core = cores[i];
+        seed_et = 400 - 8 * seed.rank - gen.range(0, 7);
+        outcome = i < OUTPUT_CANDS ? (i + number / 2) % 4 : gen.range(0, 3);
+        seed.pass = outcome[0];
+        if (seed.pass)
+          seed.annulus = gen.range(0, 3) == 0 ? seed.core - 1 : gen.range(0, seed.core - 1);
+        else
+          seed.annulus = gen.range(0, 3) == 0 ? seed.core : gen.range(seed.core, seed.core + 400);
+        seed.flags = {outcome[1], 2'(gen.range(0, 3))};
+        seed.hadronic = 3'(gen.range(0, 7));
+
+        for (int dr = -3; dr <= 3; dr++)
+          for (int dc = -3; dc <= 3; dc++)
+            if (dr >= -1 && dr <= 1 && dc >= -1 && dc <= 1) begin
+              if (dr != 0 || dc != 0) begin
+                near_rows.push_back(seed.row + dr);
+                near_cols.push_back(seed.col + dc);
+              end
+            end else begin
+              ring_rows.push_back(seed.row + dr);
+              ring_cols.push_back(seed.col + dc);
+            end
+        ev.put(seed.row, seed.col, seed_et);
+        spread(ev, near_rows, near_cols, seed.core - seed_et);
+        spread(ev, ring_rows, ring_cols, seed.annulus);
+        ev.rows[seed.row][16 * seed.col + 10 +: 6] = {seed.flags, seed.hadronic};
+
+        // flag 15 on every other tower of the window, on none, or left as drawn
+        case (i < OUTPUT_CANDS ? (i + number) % 3 : gen.range(0, 2))
+          0:
+            for (int dr = -3; dr <= 3; dr++)
+              for (int dc = -3; dc <= 3; dc++)
+                if (dr != 0 || dc != 0)
+                  ev.rows[seed.row + dr][16 * (seed.col + dc) + 15] = 1'b1;
+          1:
+            for (int dr = -3; dr <= 3; dr++)
+              for (int dc = -3; dc <= 3; dc++)
+                if (dr != 0 || dc != 0)
+                  ev.rows[seed.row + dr][16 * (seed.col + dc) + 15] = 1'b0;
+          default: ;
+        endcase
+        seed.window_flags = 0;
+        for (int dr = -3; dr <= 3; dr++)
+          for (int dc = -3; dc <= 3; dc++)
+            if (dr != 0 || dc != 0)
+              seed.window_flags += ev.rows[seed.row + dr][16 * (seed.col + dc) + 15];
+        seeds.push_back(seed);
+      end
+      return ev;
+    endfunction
+
+    function cands_t planned_cands(bit saturation);
+      cands_t cands;
+      foreach (cands[j])
+        cands[j] = seeds[j].candidate(saturation);
+      return cands;
+    endfunction
+
+    // Outcomes and flag cases met by a candidate that left the engine as planned
+    function void tally(saturation_seed seed, int slot, int parity);
+      int outcome;
+      outcome = 2 * seed.flags[2] + seed.pass;
+      outcome_hits[slot][outcome][parity]++;
+      rank_hits[seed.rank][outcome]++;
+      if (seed.flags == 3'b001)
+        flag_hits[0][parity]++;
+      if (seed.flags == 3'b010)
+        flag_hits[1][parity]++;
+      if (!seed.flags[2] && seed.pass && seed.window_flags == 48)
+        flag_hits[2][parity]++;
+      if (seed.flags[2] && seed.pass && seed.window_flags == 0)
+        flag_hits[3][parity]++;
+    endfunction
+  endclass
+
   task automatic send_event(tower_event ev);
     for (int r = 0; r < ROWS; r++) begin
       stream_row = r;
@@ -2380,6 +2583,94 @@ module isolation_engine_tb;
       fail("pileup_rounding: no verdict differs between the rules");
   endtask
 
+  // Flagged and unflagged seeds that pass and fail the test in every output
+  // slot, in events of both parities sent back to back. The candidates are
+  // compared with the plan as well as with the model, so that the run does
+  // not rest on the model's rule alone.
+  task automatic run_saturated_seed();
+    saturation_events plans;
+    saturation_seed planned [$];
+    cands_t expected [$];
+    string outcome_names [4] = '{"unflagged failing", "unflagged passing", "flagged failing", "flagged passing"};
+    string flag_names [4] = '{"flag 13 alone", "flag 14 alone", "flag 15 on every other tower of a passing seed",
+                              "flag 15 on a passing seed alone"};
+    string line;
+    int events;
+    int ranks_met;
+    plans = new(gen);
+    events = 16;
+    start_up();
+    load(plans.s);
+    wait_settled();
+    observed_words.delete();
+    recording = 1'b1;
+    for (int k = 0; k < events; k++) begin
+      tower_event ev;
+      cands_t cands;
+      ev = plans.build(k);
+      expected.push_back(plans.planned_cands(SATURATED_SEED_RULE));
+      for (int j = 0; j < OUTPUT_CANDS; j++)
+        planned.push_back(plans.seeds[j]);
+      cands = gen.model.evaluate(ev.rows, plans.s);
+      if (cands != expected[k] || gen.model.seed_count != SATURATION_SEEDS)
+        fail($sformatf("bench: event %0d of saturated_seed gives other candidates in the model than planned", k));
+      foreach (plans.seeds[i])
+        if (gen.model.seed_row[plans.seeds[i].rank] != plans.seeds[i].row ||
+            gen.model.seed_col[plans.seeds[i].rank] != plans.seeds[i].col)
+          fail($sformatf("bench: event %0d of saturated_seed ranks its seeds otherwise than planned", k));
+      send_event(ev);
+    end
+    wait_outputs();
+    recording = 1'b0;
+
+    // the device against the plan, candidate by candidate
+    if (observed_words.size() != 2 * events)
+      fail($sformatf("saturated_seed: %0d output words for %0d events", observed_words.size(), events));
+    for (int k = 0; k < events && 2 * k + 1 < observed_words.size(); k++)
+      for (int j = 0; j < OUTPUT_CANDS; j++) begin
+        bit [31:0] got;
+        saturation_seed seed;
+        got = observed_words[2 * k + j / 4][32 * (j % 4) +: 32];
+        seed = planned[OUTPUT_CANDS * k + j];
+        if (got == expected[k][j])
+          plans.tally(seed, j, k % 2);
+        else
+          fail($sformatf("saturated_seed: event %0d slot %0d (row %0d column %0d, flags %b, test %s) has isolated %0d, expected %0d%s",
+                         k, j, seed.row, seed.col, seed.flags, seed.pass ? "passed" : "failed", got[25],
+                         expected[k][j][25], got[24:0] == expected[k][j][24:0] && got[31:26] == expected[k][j][31:26] ?
+                         "" : $sformatf(", candidate %h instead of %h", got, expected[k][j])));
+      end
+
+    // coverage, every outcome in every slot and both parities
+    foreach (outcome_names[m]) begin
+      line = "";
+      for (int j = 0; j < OUTPUT_CANDS; j++)
+        line = {line, $sformatf(" %0d+%0d", plans.outcome_hits[j][m][0], plans.outcome_hits[j][m][1])};
+      $display("saturated_seed coverage (even+odd events): %s in slots 0 to 7:%s", outcome_names[m], line);
+      for (int j = 0; j < OUTPUT_CANDS; j++)
+        for (int parity = 0; parity < 2; parity++)
+          if (plans.outcome_hits[j][m][parity] == 0)
+            fail($sformatf("saturated_seed: %s not met in slot %0d in parity %0d", outcome_names[m], j, parity));
+    end
+    ranks_met = 0;
+    foreach (plans.rank_hits[r])
+      if (plans.rank_hits[r][0] > 0 && plans.rank_hits[r][1] > 0 && plans.rank_hits[r][2] > 0 &&
+          plans.rank_hits[r][3] > 0)
+        ranks_met++;
+    if (ranks_met != SATURATION_SEEDS)
+      fail($sformatf("saturated_seed: only %0d of %0d seed ranks met every outcome", ranks_met, SATURATION_SEEDS));
+    line = $sformatf("%0d of %0d seed ranks (every lane in both slots) with every outcome, ", ranks_met,
+                     SATURATION_SEEDS);
+    foreach (flag_names[m]) begin
+      if (m > 0)
+        line = {line, ", "};
+      line = {line, $sformatf("%s %0d+%0d", flag_names[m], plans.flag_hits[m][0], plans.flag_hits[m][1])};
+      if (plans.flag_hits[m][0] + plans.flag_hits[m][1] == 0)
+        fail($sformatf("saturated_seed: case %s not met", flag_names[m]));
+    end
+    $display("saturated_seed coverage (even+odd events): %s", line);
+  endtask
+
   // Main
   initial begin
     int misses;
@@ -2445,6 +2736,11 @@ module isolation_engine_tb;
       "pileup_rounding": begin
         watchdog_us = 400.0;
         run_pileup_rounding();
+      end
+      "saturated_seed": begin
+        watchdog_us = 200.0;
+        flag_outcomes_required = 1'b1;
+        run_saturated_seed();
       end
       default:
         fail($sformatf("unknown run %s", test_name));
