@@ -13,7 +13,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place cts grt route repair final eco equiv sim lint clean ci FORCE
 
-all: final eco release-1.1 release-1.2 release-1.3
+all: final eco release-1.1 release-1.2 release-1.3 release-1.4
 
 # Sources and models
 RTL := rtl/isolation_pkg.sv $(filter-out rtl/isolation_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -359,8 +359,8 @@ define handoff_views
 	ls -lR $(1)/handoff
 endef
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3
-handoff: handoff-1.3
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
+handoff: handoff-1.4
 handoff-1.0: final eco
 	$(call handoff_views,$(BUILD))
 handoff-1.1: final-1.1 eco-1.1
@@ -376,6 +376,17 @@ handoff-1.3: final-1.3 eco-1.3
 	    > $(LOG_DIR)/handoff_r13_$${revision}_spares.log 2>&1 || \
 	    { tail -20 $(LOG_DIR)/handoff_r13_$${revision}_spares.log; exit 1; }; \
 	  tail -1 $(LOG_DIR)/handoff_r13_$${revision}_spares.log; \
+	done
+
+# Release 1.4 keeps the views of 1.3, and its spare map marks the spares
+# in use
+handoff-1.4: final-1.4 eco-1.4
+	$(call handoff_views,$(R14_DIR),extracted,func shift)
+	for revision in base eco; do \
+	  BUILD=$(R14_DIR) HANDOFF_REVISION=$$revision $(PNR) flow/spare_map.tcl \
+	    > $(LOG_DIR)/handoff_r14_$${revision}_spares.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/handoff_r14_$${revision}_spares.log; exit 1; }; \
+	  tail -1 $(LOG_DIR)/handoff_r14_$${revision}_spares.log; \
 	done
 
 # Continuous integration
@@ -412,6 +423,7 @@ ci:
 	$(MAKE) --no-print-directory ci-1.1
 	$(MAKE) --no-print-directory ci-1.2
 	$(MAKE) --no-print-directory ci-1.3
+	$(MAKE) --no-print-directory ci-1.4
 
 # Release 1.1 in CI
 # The ECO stages of both revisions and the two equivalence proofs run side
@@ -467,7 +479,8 @@ ci-1.2: check-release-1.1
 # The 1.2 layouts against their release hashes, the spare stage of both
 # revisions side by side, the two equivalence proofs with the 1.1 RTL side
 # by side, our slack and router checks on the stage's own reports, and the
-# spare check.
+# spare check. The 1.4 synthesis and stages, which start from the 1.3
+# layouts, run beside the proofs.
 .PHONY: ci-1.3
 ci-1.3: check-release-1.2
 	$(MAKE) --no-print-directory -j 2 final-1.3 eco-1.3
@@ -478,6 +491,7 @@ ci-1.3: check-release-1.2
 	$(R12_EQUIV) $(R13_PNR_DIR)/eco_1_3.v scan > $(LOG_DIR)/r13_equiv_eco.log 2>&1 & \
 	eco=$$!; \
 	status=0; \
+	$(MAKE) --no-print-directory -j 2 rtl-1.4 synth-1.4 final-1.4 eco-1.4 || status=1; \
 	wait $$final || { status=1; tail -5 $(LOG_DIR)/r13_equiv_final.log; }; \
 	wait $$eco || { status=1; tail -5 $(LOG_DIR)/r13_equiv_eco.log; }; \
 	grep -h "Verdict" $(LOG_DIR)/r13_equiv_final.log $(LOG_DIR)/r13_equiv_eco.log; \
@@ -487,13 +501,37 @@ ci-1.3: check-release-1.2
 	scripts/check_route.py $(R13_PNR_DIR)/reports/eco_route_drc.rpt
 	$(MAKE) --no-print-directory check-spares
 
+# Release 1.4 in CI
+# The 1.3 layouts against their release hashes, the two proofs of the 1.4
+# netlists with the 1.4 RTL side by side with the spare check of the 1.4
+# layouts, then our slack and router checks on the stage's own reports.
+R14_EQUIV = BUILD=$(R14_DIR) DESIGN=$(R14_DIR)/design.json EQUIV_THREADS=2 $(EQUIV)
+
+.PHONY: ci-1.4
+ci-1.4: check-release-1.3 rtl-1.4 synth-1.4 final-1.4 eco-1.4
+	cp $(R14_PNR_DIR)/final.v $(R14_PNR_DIR)/final_1_4.v
+	cp $(R14_PNR_DIR)/eco.v $(R14_PNR_DIR)/eco_1_4.v
+	$(R14_EQUIV) $(R14_PNR_DIR)/final_1_4.v scan > $(LOG_DIR)/r14_equiv_final.log 2>&1 & \
+	final=$$!; \
+	$(R14_EQUIV) $(R14_PNR_DIR)/eco_1_4.v scan > $(LOG_DIR)/r14_equiv_eco.log 2>&1 & \
+	eco=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory check-spares-1.4 || status=1; \
+	wait $$final || { status=1; tail -5 $(LOG_DIR)/r14_equiv_final.log; }; \
+	wait $$eco || { status=1; tail -5 $(LOG_DIR)/r14_equiv_eco.log; }; \
+	grep -h "Verdict" $(LOG_DIR)/r14_equiv_final.log $(LOG_DIR)/r14_equiv_eco.log; \
+	exit $$status
+	scripts/check_slack.py $(R14_PNR_DIR)/reports/final_timing.rpt $(R14_PNR_DIR)/reports/eco_timing.rpt
+	scripts/check_route.py $(R14_PNR_DIR)/reports/final_route_drc.rpt
+	scripts/check_route.py $(R14_PNR_DIR)/reports/eco_route_drc.rpt
+
 # Sign-off
 # The whole sign-off run on each revision's layout, then our own checks on
 # it. All of them run, and the target fails if any fails. A release is
-# judged with SIGNOFF_FLAGS=--release. The current release is 1.2: its
-# target also checks that the 1.0 and 1.1 layouts, which it starts from, are
-# those of their releases. signoff-1.0 and signoff-1.1 judge the earlier
-# layouts again.
+# judged with SIGNOFF_FLAGS=--release. The current release is 1.4: its
+# target also checks that the layouts of 1.0 to 1.3, which it starts from,
+# are those of their releases. signoff-1.0 to signoff-1.3 judge the
+# earlier layouts again.
 SIGNOFF_ECO_RUN := signoff run signoff/$(TOP)_eco.toml
 SIGNOFF_R11_RUN := signoff run signoff/$(TOP)_1_1.toml
 SIGNOFF_R11_ECO_RUN := signoff run signoff/$(TOP)_eco_1_1.toml
@@ -501,10 +539,12 @@ SIGNOFF_R12_RUN := signoff run signoff/$(TOP)_1_2.toml
 SIGNOFF_R12_ECO_RUN := signoff run signoff/$(TOP)_eco_1_2.toml
 SIGNOFF_R13_RUN := signoff run signoff/$(TOP)_1_3.toml
 SIGNOFF_R13_ECO_RUN := signoff run signoff/$(TOP)_eco_1_3.toml
+SIGNOFF_R14_RUN := signoff run signoff/$(TOP)_1_4.toml
+SIGNOFF_R14_ECO_RUN := signoff run signoff/$(TOP)_eco_1_4.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
-signoff: signoff-1.3
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+signoff: signoff-1.4
 
 signoff-1.0: final eco
 	@status=0; \
@@ -554,6 +594,40 @@ signoff-1.3: release-1.3
 	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1_3/parasitics EM_DB=$(R13_PNR_DIR)/eco.odb \
 	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco_1_3/ir XPROP_RTL_DIR=$(R11_DIR)/rtl CHECK_DIR=$(BUILD)/checks/eco_1_3 || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
+	exit $$status
+
+signoff-1.4: release-1.4
+	@status=0; \
+	$(MAKE) --no-print-directory check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 || status=1; \
+	$(SIGNOFF_R14_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R14_PNR_DIR)/final.v CLOCK_DB=$(R14_PNR_DIR)/final.odb \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_1_4/parasitics EM_DB=$(R14_PNR_DIR)/final.odb \
+	  EM_DIR=$(BUILD)/signoff/$(TOP)_1_4/ir XPROP_RTL_DIR=$(R14_DIR)/rtl CHECK_DIR=$(BUILD)/checks/base_1_4 || status=1; \
+	$(SIGNOFF_R14_ECO_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R14_PNR_DIR)/eco.v CLOCK_DB=$(R14_PNR_DIR)/eco.odb \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1_4/parasitics EM_DB=$(R14_PNR_DIR)/eco.odb \
+	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco_1_4/ir XPROP_RTL_DIR=$(R14_DIR)/rtl CHECK_DIR=$(BUILD)/checks/eco_1_4 || status=1; \
+	$(MAKE) --no-print-directory check-spares-1.4 || status=1; \
+	exit $$status
+
+# Release 1.3 layouts
+# The DEFs of the 1.3 release runs R10 and E9, which release 1.4 starts from
+RELEASE_1_3_DEFS := \
+  final.def:26c3cf1cbc52a06ceecb5b295b1d944f40aedfb3fad91510ca59ec6a2d7556cd \
+  eco.def:ed9d146367a432869bf62208c35b1da04fca5927830bce0d1b02c68e5660fd34
+
+.PHONY: check-release-1.3
+check-release-1.3: release-1.3
+	@status=0; \
+	for entry in $(RELEASE_1_3_DEFS); do \
+	  file=$(R13_PNR_DIR)/$${entry%%:*}; \
+	  built=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$built" = "$${entry#*:}" ]; then \
+	    echo "PASS release 1.3 $$file"; \
+	  else \
+	    echo "FAIL release 1.3 $$file: sha256 $$built"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # Release 1.2 layouts
@@ -689,21 +763,30 @@ check-em:
 # leave no span for the spare flip-flop within that reach of some cells in
 # the ingest column, beside the spine and in its channels, so each layout
 # is held to the count of such cells recorded at release and the rest is
-# reported as a miss (README, Release 1.3).
+# reported as a miss (release notes, section Release 1.3).
 SPARE_DBS ?= final:$(R13_PNR_DIR)/final.odb eco:$(R13_PNR_DIR)/eco.odb
-SPARE_SPREAD_RECORDS := final:9550 eco:9573
+SPARE_SPREAD_RECORDS ?= final:9550 eco:9573
+SPARE_PATCH ?=
+SPARE_LOG ?= spares
 
-.PHONY: check-spares
+.PHONY: check-spares check-spares-1.4
 check-spares:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for entry in $(SPARE_DBS); do \
 	  layout=$${entry%%:*}; \
 	  record=$$(for pair in $(SPARE_SPREAD_RECORDS); do [ $${pair%%:*} != $$layout ] || echo $${pair#*:}; done); \
-	  $(call check_layout,spares_$$layout,SPARE_DB=$${entry#*:} SPARE_SPREAD_RECORD=$$record \
-	    $(PNR) scripts/check_spares.tcl) || status=1; \
+	  $(call check_layout,$(SPARE_LOG)_$$layout,SPARE_DB=$${entry#*:} SPARE_SPREAD_RECORD=$$record \
+	    SPARE_PATCH=$(SPARE_PATCH) $(PNR) scripts/check_spares.tcl) || status=1; \
 	done; \
 	exit $$status
+
+# The 1.4 layouts use spares of a few groups for the saturated-seed patch,
+# which the check follows from the output registers. Groups in use no
+# longer count as whole for the spread.
+check-spares-1.4:
+	$(MAKE) --no-print-directory check-spares SPARE_DBS="final:$(R14_PNR_DIR)/final.odb eco:$(R14_PNR_DIR)/eco.odb" \
+	  SPARE_SPREAD_RECORDS="final:10284 eco:10378" SPARE_PATCH=saturated_seed SPARE_LOG=spares_1_4
 
 # Hand-off views of both revisions against the layouts and the block's own
 # timing. The LEF and pin order are checked in one session, and each
@@ -732,13 +815,15 @@ check-handoff:
 
 # The views of releases 1.1 to 1.3, checked the same way in their own build
 # folders, with the shift models from release 1.3
-.PHONY: check-handoff-1.1 check-handoff-1.2 check-handoff-1.3
+.PHONY: check-handoff-1.1 check-handoff-1.2 check-handoff-1.3 check-handoff-1.4
 check-handoff-1.1:
 	$(MAKE) --no-print-directory check-handoff BUILD=$(R11_DIR)
 check-handoff-1.2:
 	$(MAKE) --no-print-directory check-handoff BUILD=$(R12_DIR) HANDOFF_PARASITICS=extracted
 check-handoff-1.3:
 	$(MAKE) --no-print-directory check-handoff BUILD=$(R13_DIR) HANDOFF_PARASITICS=extracted HANDOFF_MODES="func shift"
+check-handoff-1.4:
+	$(MAKE) --no-print-directory check-handoff BUILD=$(R14_DIR) HANDOFF_PARASITICS=extracted HANDOFF_MODES="func shift"
 
 # Fanout trees
 # Every net of over 64 sinks with its buffers, depth and sink arrivals, at

@@ -28,10 +28,55 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
 
-# One line a spare, its group's centre first. Each input names the tie
-# cell that holds it, whose net must be cut to free the input.
+# Use of a spare
+# A free spare has its inputs on ties and its output open. A spare in use
+# is named by the register that its output reaches, through at most one
+# more spare, with the function that it takes there.
+set functions {
+  sg13g2_mux2_2 "X = S ? A1 : A0"
+  sg13g2_nor2_2 "Y = !(A | B)"
+  sg13g2_a21oi_2 "Y = !(A1 & A2 | B1)"
+  sg13g2_inv_2 "Y = !A"
+  sg13g2_inv_4 "Y = !A"
+}
+
+proc output_loads {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [lmap load [[$iterm getNet] getITerms] {
+        expr {[$load isInputSignal] ? $load : [continue]}
+      }]
+    }
+  }
+  return {}
+}
+
+proc spare_use {inst} {
+  set loads [output_loads $inst]
+  if {[llength $loads] == 0} {
+    return free
+  }
+  set function [dict get $::functions [[$inst getMaster] getName]]
+  foreach load $loads {
+    set target [$load getInst]
+    if {[string match "${::spare_prefix}*" [plain_name $target]]} {
+      foreach far [output_loads $target] {
+        set target [$far getInst]
+      }
+    }
+    if {[regexp {^u_output\.cand_data\[([0-9]+)\]} [plain_name $target] -> bit]} {
+      return "slot [expr {$bit / 32}] isolated bit (cand_data\[$bit\] D): $function"
+    }
+  }
+  return "reaches [plain_name [[lindex $loads 0] getInst]]: $function"
+}
+
+# One line a spare, its group's centre first. Each tied input names the
+# tie cell that holds it, whose net must be cut to free the input, and
+# each input in use names its net.
+set used 0
 set map [open $handoff_dir/${top_module}_spares.csv w]
-puts $map "group,group_x_um,group_y_um,instance,cell,x_um,y_um,orient,inputs"
+puts $map "group,group_x_um,group_y_um,instance,cell,x_um,y_um,orient,inputs,use"
 foreach group [lsort [dict keys $groups]] {
   set members [dict get $groups $group]
   set sum_x 0
@@ -47,19 +92,26 @@ foreach group [lsort [dict keys $groups]] {
     set inputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set tie ""
+        set source [plain_name [$iterm getNet]]
         foreach other [[$iterm getNet] getITerms] {
-          if {[$other isOutputSignal]} {
-            set tie [plain_name [$other getInst]]
+          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $spare_tie} {
+            set source [plain_name [$other getInst]]
           }
         }
-        lappend inputs "[[$iterm getMTerm] getName]:$tie"
+        lappend inputs "[[$iterm getMTerm] getName]:$source"
       }
+    }
+    set use free
+    if {[[$inst getMaster] getName] ne $spare_tie} {
+      set use [spare_use $inst]
+    }
+    if {$use ne "free"} {
+      incr used
     }
     lassign [$inst getLocation] x y
     puts $map [join [list $group $center_x $center_y [plain_name $inst] [[$inst getMaster] getName] \
-      [um $x] [um $y] [$inst getOrient] [join $inputs " "]] ,]
+      [um $x] [um $y] [$inst getOrient] [join $inputs " "] $use] ,]
   }
 }
 close $map
-puts "[dict size $groups] spare groups in $handoff_dir/${top_module}_spares.csv"
+puts "[dict size $groups] spare groups, $used spares in use, in $handoff_dir/${top_module}_spares.csv"

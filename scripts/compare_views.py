@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Compares two releases' timing models: minimum periods and the largest change of each arc type."""
+"""Compares two releases' timing models: minimum periods, the largest change of each arc type,
+and with --moved PS every arc that moved by more than PS picoseconds."""
 
 import re
 import sys
@@ -48,9 +49,14 @@ def read_model(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: compare_views.py OLD.lib NEW.lib")
-    old, new = (read_model(path) for path in sys.argv[1:])
+    arguments = sys.argv[1:]
+    moved_ps = None
+    if len(arguments) == 4 and arguments[0] == "--moved":
+        moved_ps = float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 2:
+        raise SystemExit("usage: compare_views.py [--moved PS] OLD.lib NEW.lib")
+    old, new = (read_model(path) for path in arguments)
     failed = 0
     if set(old) != set(new):
         for key in sorted(set(old) ^ set(new))[:10]:
@@ -60,6 +66,7 @@ def main():
         if key[2] == "minimum_period" and key[3] == "rise_constraint":
             print(f"minimum period {key[0]}: {old[key][0]:.3f} ns -> {new[key][0]:.3f} ns")
     worst = {}
+    moved = []
     for key in set(old) & set(new):
         if len(old[key]) != len(new[key]):
             print(f"FAIL arcs: {key} changed its table size")
@@ -67,11 +74,19 @@ def main():
             continue
         change = max(abs(a - b) for a, b in zip(old[key], new[key]))
         kind = key[2]
+        if moved_ps is not None and 1000 * change > moved_ps:
+            moved.append((key, change))
         if kind not in worst or change > worst[kind][0]:
             worst[kind] = (change, key)
     for kind in sorted(worst):
         change, key = worst[kind]
         print(f"largest change of {kind}: {1000 * change:.1f} ps ({key[0]} from {key[1] or '-'}, {key[3]})")
+    if moved_ps is not None:
+        arcs = sorted({key[:3] for key, _ in moved})
+        print(f"arcs moved by more than {moved_ps:g} ps: {len(arcs)} of {len({key[:3] for key in old})}")
+        for arc in arcs:
+            change = max(value for key, value in moved if key[:3] == arc)
+            print(f"  {arc[0]} from {arc[1] or '-'}, {arc[2]}: {1000 * change:.1f} ps")
     return failed
 
 
