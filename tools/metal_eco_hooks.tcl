@@ -1,0 +1,7 @@
+# Router options of laypnr's own for a change in metal alone
+
+# Detailed route that cures antennas by metal bridges only, so that no
+# diode or repeater is added, and leaves timing out of the route
+proc route_in_metal {report} {
+  detailed_route -output_drc $report -verbose 1 -bridge_antennas -no_timing
+}
