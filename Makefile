@@ -242,7 +242,7 @@ $(R14_SYNTH_DIR)/$(TOP).v &: $(HASH_DIR)/r14_synth
 
 # $(call metal_eco,LAYOUT)
 define metal_eco
-$(call stamp,r14_$(1),flow/metal_eco.tcl flow/spare_settings.tcl $(FLOW_SETTINGS) \
+$(call stamp,r14_$(1),flow/metal_eco.tcl flow/spare_settings.tcl tools/metal_eco_hooks.tcl $(FLOW_SETTINGS) \
   $(EXTRACT_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl constraints/func.sdc $(R13_PNR_DIR)/$(1).odb \
   $(R13_PNR_DIR)/parasitics/$(1)_slow.spef $(R13_PNR_DIR)/parasitics/$(1)_fast.spef,$(PNR_VERSION) $(EXTRACT_VERSION))
 

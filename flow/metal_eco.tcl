@@ -4,6 +4,7 @@
 # ECO_EXTRACT the command that runs flow/extract.tcl.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] spare_settings.tcl]
+source [file join [file dirname [info script]] .. tools metal_eco_hooks.tcl]
 set_thread_count $threads
 
 set start_db $::env(ECO_START)
@@ -331,7 +332,7 @@ set route_rounds 3
 set released {}
 global_route
 for {set round 1} {$round <= $route_rounds} {incr round} {
-  detailed_route -output_drc $report_dir/${layout}_route_drc.rpt -verbose 1 -bridge_antennas -no_timing
+  route_in_metal $report_dir/${layout}_route_drc.rpt
   set violations [route_violations]
   puts "route round $round: [llength [lsearch -all $violations {violation type:*}]] violations"
   if {[llength $violations] == 0 || $round == $route_rounds} {
