@@ -439,6 +439,38 @@ had on the 1.2 layouts, where the largest difference was 3 ps:
      - 665
      - 0
 
+Release 1.4
+-----------
+
+Release 1.4 changes one rule at the boundary: the isolated bit of a
+candidate (bit 25) is 0 whenever the seed tower's flag bit 15 (bit 31)
+is 1 (interface, section Output). Ports, pins, latency and every other
+field are as in 1.3. The change is made in metal alone on both 1.3
+layouts, by spare gates at the four output registers of bit 25, so the
+LEF, the pin order and the base layers of the GDS are those of 1.3.
+``make handoff-1.4`` writes the views under ``build/r14/handoff/base`` and
+``build/r14/handoff/eco``, with the same files and models as 1.3. The
+spare map gains a ``use`` column, which is ``free`` for a spare that is
+still tied and open, and names the slot and the function for each spare
+in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Spares in use
+   * - Base
+     - ``spare_g161`` (``inv_4`` and ``a21oi_2``, slot 0) and
+       ``spare_g061`` (``inv_4`` and ``a21oi_2`` for slot 1, ``inv_2`` and
+       ``nor2_2`` for slot 2, ``mux2_2`` for slot 3)
+   * - ECO revision
+     - ``spare_g158`` (``mux2_2`` for slot 0, ``inv_4`` and ``a21oi_2``
+       for slot 1), ``spare_g061`` (``mux2_2``, slot 2) and
+       ``spare_g195`` (``mux2_2``, slot 3)
+
+These groups are no longer whole, so a later change should count on the
+other 212 groups of the base layout and 211 of the ECO layout.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -473,13 +505,20 @@ A change that uses spares is made in metal alone:
 * An output is used by connecting it to the new net. Use ``inv_4`` or
   ``buf_4`` for a wire longer than a few hundred micrometres, and keep to
   the library's fanout limit of eight.
-* Route incrementally on the 1.3 database: disconnect and connect the
-  pins, destroy the wires of each net whose pins changed, then run the
-  global router incrementally and the detailed router. The router also
-  moves nearby nets to make room, as it did when the ties of release 1.3
-  were routed (run record "R10 and E9: release 1.3"), so compare every
-  net's wiring with the 1.3 DEF afterwards, clock nets first, and extract
-  and time every mode at every corner again.
+* Route only the nets whose pins changed, and hold the rest. Left to
+  itself the router moves nearby nets to make room, as it did when the
+  ties of release 1.3 were routed (run record "R10 and E9: release 1.3").
+  ``flow/metal_eco.tcl`` (release 1.4) disconnects and connects the pins,
+  destroys the wires of each net whose pins changed, and then turns every
+  other routed net into a special net for the route, with its shapes as
+  special wires and its own wire set aside. Global and detailed routing
+  then see only the changed nets, and every other net gets its own wire
+  back afterwards, unchanged. Where the router can't close beside held
+  wiring, the held nets that its report names get their wire back as
+  ordinary nets that it may move, and it routes again. Antennas are cured
+  by metal bridges alone. Compare every net's wiring with the 1.3 DEF
+  afterwards (``scripts/compare_routes.py``), clock nets first, and
+  extract and time every mode at every corner again.
 * Sign-off's ``[frozen]`` table of that change keeps ``base_layers``
   against the 1.3 layout (``start`` its DEF). It passes only if every
   cell, fill included, is the same cell in the same place.

@@ -523,6 +523,50 @@ the RTL. The routed 1.0 layouts take it by a functional ECO: a rounding bit
 and an incrementer in front of each pileup register, around the existing
 multipliers.
 
+Release 1.4 makes a second functional change: a seed whose tower reached
+full scale (flag bit 15) is never reported as isolated (section
+Isolation). The patch ``eco/saturated_seed.patch`` applies to the copy of
+the 1.1 RTL and changes ``candidate_output`` alone. It clears the isolated
+bit at the D input of the output register where the flag's D input is
+set, so the four output registers of bit 25 keep their names and no
+register is added. That register stage was chosen from the 1.3 layouts.
+The table gives the worst slack at the D inputs of the isolated bit's
+registers at each stage that holds it, and how far the nearest spare
+group lies from the output registers (``scripts/report_change_site.tcl``,
+base layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Setup at slow
+     - Hold at fast
+   * - Lane results
+     - 24
+     - 0.906 ns
+     - 0.252 ns
+   * - Sorter
+     - 8
+     - 0.795 ns
+     - 0.299 ns
+   * - Output register, isolated bit
+     - 4
+     - 1.339 ns
+     - 0.203 ns
+   * - Output register, flag bit
+     - 4
+     - 1.047 ns
+     - 0.196 ns
+
+The output stage has the fewest registers and the most setup margin, its
+flag is already one register input away, and whole spare groups lie 18 to
+96 um from its registers on the base layout and 32 to 110 um on the ECO
+layout. A gate after the output register would instead spend the port
+budget of ``cand_data``, which is 2.3 ns on the base and 1.1 ns on the
+ECO revision with its northern pins. The routed 1.3 layouts take the
+change in metal alone (section Spare cells).
+
 At freeze the synthesized netlist has 118,431 cells and 2.022 mm2 of cells
 beside the SRAMs' 0.606 mm2. With the keep-out's 0.0225 mm2, 62% starting
 utilization gives a core of 4.26 mm2, the 2,450 x 1,742 um core of the
