@@ -82,11 +82,15 @@ def main():
         change, key = worst[kind]
         print(f"largest change of {kind}: {1000 * change:.1f} ps ({key[0]} from {key[1] or '-'}, {key[3]})")
     if moved_ps is not None:
-        arcs = sorted({key[:3] for key, _ in moved})
-        print(f"arcs moved by more than {moved_ps:g} ps: {len(arcs)} of {len({key[:3] for key in old})}")
-        for arc in arcs:
-            change = max(value for key, value in moved if key[:3] == arc)
-            print(f"  {arc[0]} from {arc[1] or '-'}, {arc[2]}: {1000 * change:.1f} ps")
+        # Delays and constraints apart from the output slews
+        for label, tables in (("delays and constraints", lambda name: "transition" not in name),
+                              ("output slews", lambda name: "transition" in name)):
+            arcs = sorted({key[:3] for key, _ in moved if tables(key[3])})
+            total = len({key[:3] for key in old if tables(key[3])})
+            print(f"arcs whose {label} moved by more than {moved_ps:g} ps: {len(arcs)} of {total}")
+            for arc in arcs:
+                change, table = max((value, key[3]) for key, value in moved if key[:3] == arc and tables(key[3]))
+                print(f"  {arc[0]} from {arc[1] or '-'}, {arc[2]}: {1000 * change:.1f} ps ({table})")
     return failed
 
 
