@@ -459,3 +459,203 @@ whose tie routes had not yet been kept off routed Metal1 and clock wiring.
      - none
      - closed
 
+
+Release 1.4 review
+------------------
+
+The saturated-seed change of release 1.4 was reviewed by a reader who had no
+part in it, for faults at corners and modes. The review covered the RTL
+patch, the metal-only stage on both 1.3 layouts, the spare check and the two
+proofs. The figures come from timing sessions on the 1.3 and 1.4 databases
+with their extracted parasitics at slow, typ and fast in both modes, from
+comparisons of their DEF and SPEF files, from the spare check with the patch
+named, and from testbench runs on both 1.4 netlists in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - W1
+     - The stage releases every held net that the router names in a
+       violation, clock nets included, and only marks them "(clock)" in the
+       log. No 1.4 target fails on a rerouted clock net, and sign-off's
+       frozen check only counts rerouted nets (19 on the 1.4 ECO revision).
+       Rerouted clock nets moved register clocks by up to 17.8 ps in 1.3
+       (S2). In this build the ECO revision released ``_002526_`` and
+       ``_002588_`` (the D nets of ``cand_data[60]`` and
+       ``cand_data[91]``) and no clock net.
+     - medium
+     - Clock nets, the ``scan_en`` tree and the reset trees stay held, and
+       the stage stops when the router names one of them. After the stage,
+       ``scripts/compare_routes.py`` runs against the 1.3 DEF and fails on
+       a rerouted clock net or on a rerouted net that was neither changed
+       nor released.
+     - ``scripts/compare_routes.py`` on the 1.3 and 1.4 DEFs: 12 nets
+       rerouted on the base layout, 14 on the ECO revision, no clock net
+     - open
+   * - W2
+     - The stage never checks that the held nets got their own wiring back
+       and that no net stayed special. Its checks cover only the instance
+       count, antennas and router violations. The current layouts are
+       sound, but an error in the hold and release code would pass.
+     - low
+     - After the release, the stage checks that only the two supply nets
+       are special and that each held net has the shape count and bounding
+       box that it had before, or the route comparison of W1 covers this.
+     - DEF comparison of 1.3 and 1.4: components, pins and special nets are
+       identical, and so are 145,603 of 145,615 nets (base) and 145,996 of
+       146,010 (ECO revision). Only VDD and VSS are special, and no regular
+       net has special wiring.
+     - open
+   * - W3
+     - The router leaves a Metal1 loop on ``saturated_slot1_inverted`` at
+       (2453.76, 1495.20) on the base layout, where the inverter output
+       joins A1 and A2 of ``spare_g061_a21oi_2_0``. The router's wiring
+       check finds 3 faults against the 2 tie-net loops of 1.3. The route
+       log notes the loop without counting it as a violation, so nothing
+       fails on it.
+     - low
+     - The stage runs the wiring check and fails on faults beyond those of
+       the start layout, or the loop is recorded with its reason. DRC and
+       LVS must still pass on the layout (W5).
+     - Wiring check on all four databases: 2 faults on both 1.3
+       layouts and on the 1.4 ECO revision, 3 on the 1.4 base layout
+     - open
+   * - W4
+     - The stage treats a spare input as free when its net name matches
+       ``*_low_*``, without checking that a tie of the same group drives it.
+       The spare check accepts as the old isolated bit any design net with
+       one load, not only the net that fed the register's D input in 1.3.
+       No other net matches the name today, and the proofs cover the
+       function.
+     - low
+     - ``is_free`` tests the driver's cell and group, as ``on_tie`` in the
+       spare check does. The spare check compares the old bit's net with
+       the register's D net in the 1.3 database.
+     - Net names of both 1.4 DEFs (only spare ties match), proofs
+       ``equiv_final_1_4_scan`` and ``equiv_eco_1_4_scan``
+     - open
+   * - W5
+     - Only sign-off's slack and electrical checks, and the frozen check on
+       the ECO revision, have run on the 1.4 layouts. DRC, LVS, antennas,
+       routing, the netlist bench and equivalence are in the not-run list
+       of both reports, although the change redraws Metal1 to Metal4 and
+       Via1 to Via3 on both layouts.
+     - medium
+     - Run the whole sign-off of both 1.4 configurations before the
+       release and record it.
+     - ``signoff run`` of ``isolation_engine_1_4.toml`` and
+       ``isolation_engine_eco_1_4.toml`` (not run in this review)
+     - open
+   * - W6
+     - The spread miss of the spare plan grows, because used groups no
+       longer count as whole: 10,284 cells of the base layout and 10,378 of
+       the ECO revision now lie further than 150 um from a whole group,
+       against 9,550 and 9,573 in 1.3. The base layout takes three of its
+       four slots from ``spare_g061``, which leaves that group without an
+       inverter, NOR2, AOI21 or mux2 beside the output registers.
+     - low
+     - None for this release. The new counts become the regression bound,
+       and the release notes give them with the groups in use.
+     - ``scripts/check_spares.tcl`` with ``SPARE_PATCH=saturated_seed`` on
+       both 1.4 databases: every item passes, and the spread is a miss at
+       the counts above
+     - open
+   * - W7
+     - Setup and hold of the changed paths in both modes at three corners.
+       The worst setup at slow is 0.503 ns at ``cand_data[121]`` of the
+       base layout (1.339 ns in 1.3) and 0.573 ns on the ECO revision
+       (1.353 ns). The flag reaches the mux select late through the
+       ``sorted_valid`` select tree, and the select arc adds 0.378 ns. Hold
+       of the eight D inputs at fast is at least 0.223 ns. In shift mode
+       the D inputs keep at least 34.2 ns of setup, and the scan inputs of
+       the output registers move by at most 15 ps (worst hold at fast
+       0.097 ns at ``cand_data[1]``, as in 1.3). Sign-off gives 0.172 ns
+       setup and 0.0442 ns hold (base) and 0.171 ns and 0.0442 ns (ECO
+       revision).
+     - low
+     - None needed. The spare choice weighs wire only, so a later change
+       near the output registers starts from these margins.
+     - Timing sessions on the 1.3 and 1.4 databases of both revisions,
+       ``func`` and ``shift``, slow, typ and fast
+     - passed
+   * - W8
+     - New and rerouted nets. The worst slew is 0.23 ns at slow (limit
+       2.51 ns), the worst load 0.04 pF (limit 0.30 pF), and no pin breaks
+       a slew, load or fanout limit at any corner. The worst antenna use
+       is 65 of the cumulative Metal2 ratio of 200, on
+       ``saturated_slot3_isolated``. The wires use Metal1 to Metal4. The
+       coupling of the new wires changes 109 nets that the stage did not
+       touch (105 on the ECO revision) by over 0.05 fF, among them six
+       clock nets of the base layout and three of the ECO revision, by at
+       most 0.96 fF.
+       ``cand_data[51]`` loses 15 ps of output slack to it, and its clock
+       pin moves by 0.6 ps.
+     - low
+     - None needed.
+     - Timing sessions as in W7, ``check_antennas -verbose`` on each net,
+       the wiring of each net by layer, SPEF comparison of 1.3 and 1.4
+     - passed
+   * - W9
+     - Ties, marks and floating inputs. Every tie net drives 1 to 8 inputs
+       of its own group, each mux2 in use keeps A1 on its group's tie, no
+       input is unconnected or undriven, and every spare, used or free,
+       every tie net and every new net is dont_touch.
+     - low
+     - None needed.
+     - Database queries on both 1.4 layouts, and the spare check of W6
+     - passed
+   * - W10
+     - Scan, reset and test mode. The scan input, scan enable, reset and
+       clock nets of the output registers are those of 1.3, the new gates
+       have no reset and read no flip-flop output, and ``test_mode`` reaches
+       none of them. On both 1.4 netlists the four-state bench passes
+       ``saturated_seed`` (flag 15 on 32 passing and 32 failing seeds),
+       ``reset_core``, ``reset_both``, ``random`` and ``workload``, and
+       ``saturated_seed`` fails on the 1.3 netlist. With flag 15 set on the
+       seed, no candidate output of the base netlist is unknown after the
+       resets.
+     - low
+     - None needed.
+     - DEF comparison of 1.3 and 1.4, testbench runs on the routed
+       netlists, the unknown-output bench with a flagged seed
+     - passed
+   * - W11
+     - The ECO revision's north candidate bus. No output register's Q net
+       changed. The worst output slack under the 3.4 ns budget is
+       0.812 ns at ``cand_data[21]`` at slow, and no candidate port moves by
+       more than 17 ps. The ports of the eight changed bits keep their 1.3
+       slack within 1 ps.
+     - low
+     - None needed.
+     - Timing sessions on the 1.3 and 1.4 ECO revisions, every
+       ``cand_*`` port at three corners
+     - passed
+   * - W12
+     - Register matching of the proofs. The proofs pair no registers. They
+       compare the 131 outputs and 3,336 SRAM pins from a free start state,
+       with ``scan_en`` and ``test_mode`` at 0. All 22,889 flip-flops of
+       the synthesized 1.4 netlist stand by name in both layout netlists,
+       whose 214 other flip-flops are spares. The 1.3 netlist against the
+       1.4 RTL is not equivalent at ``cand_data[121]``, so the proofs see
+       the new gates.
+     - low
+     - None needed. Reset values are outside the proofs, and the bench
+       covers them (W10).
+     - Register names of the three netlists, proof reports of both 1.4
+       netlists and of the 1.3 netlist under the 1.4 RTL
+     - passed
+
+The review did not check DRC, LVS, IR drop or current density of the 1.4
+layouts, endpoints away from the output registers beyond sign-off's worst
+slack, or crosstalk. It did not run the stage again, so repeatability rests
+on reading its code. No report with router violations was at hand to check
+how the stage reads net names from it. The hand-off views of release 1.4
+were not checked.
