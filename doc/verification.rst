@@ -27,9 +27,11 @@ with halves up, and without it the truncated pileup of release 1.0,
 model. ``make sim`` builds it for the RTL of ``rtl/`` without the define, and
 ``make sim-1.1`` and the design description of release 1.1 build it for the
 patched copy of the RTL with the define. Every run prints its rule in its
-first line, such as ``pileup rule: release 1.1, pileup (p + 16) >> 5``. The
-model also keeps the terms of each candidate's test (``p``, the pileup and the
-remainder), which the pileup run counts its coverage from.
+first line, such as ``pileup rule: release 1.1, pileup (p + 16) >> 5``, and
+its isolated bit rule (release 1.4, below) in its second. The
+model also keeps the terms of each candidate's test (``p``, the pileup, the
+remainder, the verdict and flag 15 of the seed), which the pileup run and the
+flag counts of every run are taken from.
 
 Every run first checks the model against the worked examples of the
 specification:
@@ -54,6 +56,12 @@ specification:
        are checked in every run.
    * - ``m = 255``, area 255
      - pileup 2032 with either rule, which fits the 11-bit pileup register
+   * - ``m = 0``, ``E = 200``, ``A = 30``, shift 7 and threshold 26, with
+       flag 15 on a core and an annulus tower, and seed flags 100, 111, 011
+       and 000
+     - release 1.4 rule: isolated 0, 0, 1, 1. Earlier rule: isolated in
+       all four. At shift 8 a flagged seed is not isolated under either
+       rule. Both rules are checked in every run.
 
 The model was also compared with an independent recomputation on 300 random
 events with random settings, with no difference.
@@ -224,6 +232,9 @@ stimulus and the ring clock's drift.
    * - ``pileup_rounding``
      - 48 built events around the pileup rule of release 1.1, below.
      - none
+   * - ``saturated_seed``
+     - 16 built events around the isolated bit rule of release 1.4, below.
+     - none
 
 The six frozen ring edges follow from the synchronizers alone. The request
 needs two core edges to be seen, and the core can raise the acknowledge at
@@ -387,6 +398,215 @@ CI ran sign-off's bench, coverage and mutation checks on the 1.0 RTL with
 the same eleven runs, and they passed, as did sign-off's gate-level check
 on both 1.0 routed netlists with the 1.0 rule.
 
+Release 1.4
+-----------
+
+Release 1.4 clears the isolated bit (candidate bit 25) of every candidate
+whose seed tower has flag bit 15 set, the flag that the front end raises on
+a tower at full-scale ET. The test itself, every other field, the order of
+the candidates, empty slots, the latency and the ring are as in release 1.1.
+The model takes the rule with the define ``SATURATED_SEED``, in the same way
+as the pileup rule, and release 1.4 is built with both defines
+(``make sim-1.4``). Releases 1.1 to 1.3 are built with ``PILEUP_ROUNDING``
+alone and release 1.0 with none, and each must pass the whole bench under
+its own rule. A run prints the rule in its second line, such as
+``isolated bit rule: release 1.4, pass and not flag 15 of the seed``.
+
+Flags in every run
+~~~~~~~~~~~~~~~~~~
+
+The bench draws the six upper bits of every tower at random, so flag 15 is
+set on about half of the seeds in every run, and the random runs meet the
+rule without further stimulus. The summary line of each run now counts the
+flagged seeds that left the engine, split into those that pass the test
+(isolated in releases 1.0 to 1.3, cleared in 1.4) and those that fail it.
+Under the release 1.4 rule, ``workload``, ``late_seeds``, ``random`` and
+``saturated_seed`` fail when either count is zero. A copy of the bench whose
+towers never carry flag 15 fails the first three with ``the isolated bit
+rule of release 1.4 met 0 flagged seeds passing the test and 0 failing it``.
+
+The counts on release 1.4, with the seeds of ``design.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flagged, passing the test
+     - Flagged, failing the test
+   * - ``workload``
+     - 160
+     - 59
+   * - ``late_seeds``
+     - 117
+     - 26
+   * - ``random``
+     - 653
+     - 382
+   * - ``saturated_seed``
+     - 32
+     - 32
+
+The other runs meet flagged seeds too (``apply_traffic`` 1,503 and 998,
+``contents`` 88 and 63), except ``reset_both``, whose 288 flagged seeds all
+fail the test, and ``pileup_rounding``. With random flags the pileup run
+lost half of its verdicts under the 1.4 rule (85 instead of 191 of 384
+differing between the pileup rules), so its planned seeds are now built
+without flag 15. Its coverage lines on release 1.4 are then the same as on
+release 1.1.
+
+The run saturated_seed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The run sends 16 events back to back with one setting: seed threshold 100,
+shift 4, threshold 16 in every bin, every edge at 16,383 and every area 0.
+No pileup is subtracted, so a seed passes exactly when its annulus is below
+its core. Each event has twelve seeds, one to a 7 x 7 window on a grid 7
+apart, with every tower but the seeds at 100 or less. The cores lie between
+900 and 1,100 and the seed ETs between 305 and 400, so the core order, which
+gives the output slot, and the seed order, which gives the lane, are chosen
+apart.
+
+Output slot ``j`` of event ``k`` gets outcome ``(j + k / 2) mod 4`` (pass or
+fail, flagged or not) and seed rank ``(j + 5k) mod 12``. Eight events put
+every outcome in every slot, so in both words, in events of both parities
+and so in both SRAM sets. Sixteen put every outcome on every seed rank, so
+on each lane in both of its slots. A quarter of the annuli sit on the edge
+(``A = E - 1`` passes, ``A = E`` fails). Flags 13 and 14 of the seed are
+drawn at random. In each event, flag 15 is set on all 48 other towers of some
+windows and cleared on all of them in others.
+
+The run checks each event against the model as every run does, and it also
+builds each candidate from its own plan, with the isolated bit stated as
+``pass and not flag 15`` under the 1.4 rule and ``pass`` otherwise. The
+output words are compared with the plan candidate by candidate, so a device
+that keeps an older rule fails even if the model were to follow it. The
+coverage on release 1.4 (the same on 1.0 and 1.1):
+
+.. code-block:: text
+
+   saturated_seed coverage (even+odd events): unflagged failing in slots 0 to 7: 2+2 2+2 2+2 2+2 2+2 2+2 2+2 2+2
+   saturated_seed coverage (even+odd events): unflagged passing in slots 0 to 7: 2+2 2+2 2+2 2+2 2+2 2+2 2+2 2+2
+   saturated_seed coverage (even+odd events): flagged failing in slots 0 to 7: 2+2 2+2 2+2 2+2 2+2 2+2 2+2 2+2
+   saturated_seed coverage (even+odd events): flagged passing in slots 0 to 7: 2+2 2+2 2+2 2+2 2+2 2+2 2+2 2+2
+   saturated_seed coverage (even+odd events): 12 of 12 seed ranks (every lane in both slots) with every outcome, flag 13 alone 14+7, flag 14 alone 4+8, flag 15 on every other tower of a passing seed 4+6, flag 15 on a passing seed alone 5+6
+
+The run fails if any of these counts is zero. It also passed with seeds 1
+to 20 on release 1.4, as did ``workload``, ``late_seeds`` and ``random`` with
+seeds 1 to 6.
+
+The 1.4 bench on the 1.1 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We built the bench with both defines on the release 1.1 RTL, which follows
+the rule of releases 1.1 to 1.3. Ten of the twelve runs fail. ``reset_both``
+passes because none of its flagged seeds passes the test, and
+``pileup_rounding`` because its seeds carry no flag 15. ``saturated_seed``
+fails at its first output word:
+
+.. code-block:: text
+
+   cycle 10180: word 0 of the event ending in 10112 (settings '{'h1})
+     got      ... [et 1066 r 33 c 19 iso 1 hf 6 fl 5]
+     expected ... [et 1066 r 33 c 19 iso 0 hf 6 fl 5]
+
+With ``+verilator+error+limit+1000`` the run goes on to its own comparison,
+which reports every flagged seed that passes the test (``event 0 slot 3
+(row 33 column 19, flags 101, test passed) has isolated 1, expected 0``), and
+its flagged passing coverage reads 0+0 in every slot. The gate-level run on a
+1.3 netlist is not part of this record.
+
+Saturated seed mutants
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_saturation_mutants.sh`` works as the pileup script does. It
+applies each patch of ``tests/cases/saturation_mutants/`` to a copy of the
+release 1.4 RTL, builds the bench with both defines and runs
+``saturated_seed``. The release 1.4 change is one statement in
+``candidate_output``, which clears the isolated bit of each of the four
+candidates of the word being loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Mutant
+     - Change in the release 1.4 output stage
+     - Runs that fail
+   * - ``mutant_flag_bit30``
+     - Flag taken from candidate bit 30 (flag 14)
+     - all but ``reset_both``
+   * - ``mutant_flag_bit29``
+     - Flag taken from candidate bit 29 (flag 13)
+     - all but ``reset_both``
+   * - ``mutant_next_slot_flag``
+     - Flag taken from the next candidate of the word
+     - all but ``reset_both`` and ``pileup_rounding``
+   * - ``mutant_word0_only``
+     - Rule applied to word 0 only
+     - all but ``reset_both`` and ``pileup_rounding``
+   * - ``mutant_word1_only``
+     - Rule applied to word 1 only
+     - all but ``reset_both`` and ``pileup_rounding``
+   * - ``mutant_slots_0_to_2``
+     - Rule applied to slots 0 to 2 of each word (so not to 3 and 7)
+     - all but ``apply_stall``, ``reset_both`` and ``pileup_rounding``
+   * - ``mutant_or``
+     - AND turned into OR, so every unflagged seed is isolated
+     - all twelve
+   * - ``mutant_polarity``
+     - Flag inverted, so only flagged seeds can be isolated
+     - all but ``reset_both``
+   * - ``mutant_wrong_bit``
+     - Bit 24 (column bit 4) cleared instead of bit 25
+     - all but ``pileup_rounding``
+   * - ``mutant_rule_dropped``
+     - No rule, as in releases 1.1 to 1.3
+     - all but ``reset_both`` and ``pileup_rounding``
+
+``saturated_seed`` catches all ten. The script took 240 s at ``-O0`` (24 s for
+the unmutated build, 15 to 30 s a mutant), and 475 s at ``-O1`` with
+``MUTANT_RUNS=all``, which gave the last column. The patch
+``equivalent_clear.patch`` writes the rule as a clear under the flag, which
+gives the same words. It is reported ``SURVIVED`` and the script exits with
+status 1.
+
+Run times
+~~~~~~~~~
+
+Sign-off runs every entry of ``design.json`` in Verilator within 40 s. We
+timed each run's wall time on the binaries that ``make sim``, ``make
+sim-1.1`` and ``make sim-1.4`` build, before and after these changes, on a
+machine shared with layout runs (load average 4 to 16). The runs passed
+each time, except on the 1.4 RTL before the change, where the bench did not
+yet know the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and RTL
+     - Before, 11 runs (s)
+     - After, 12 runs (s)
+   * - 1.0
+     - 4.2 to 4.9
+     - 5.1 to 5.2
+   * - 1.1
+     - 4.8 to 5.6
+     - 4.6 to 5.0
+   * - 1.4
+     - 1.9, 10 runs fail
+     - 4.3 to 5.3
+
+``saturated_seed`` takes 0.08 to 0.16 s, and the twelve runs stay near 5 s
+against the 40 s limit. A build of the bench took 55 s before and 67 to 94 s
+after, while the load average rose from about 4 to 16.
+
+What was not run for release 1.4: the four-state simulator, the gate-level
+runs and sign-off, including its mutant draw on the 1.4 RTL. Under the 1.4
+rule about half of the random candidates have their isolated bit cleared by
+the flag (``workload`` isolates 145 of 416 candidates against 305 on release
+1.1), so the isolation test is seen through fewer candidates, and the draw
+may catch fewer mutants of the lanes than on release 1.1.
+
 Results
 -------
 
@@ -447,6 +667,10 @@ workload is 48 cycles per event, the specification's target.
      - 11
      - 48
      - 0.28
+   * - ``saturated_seed``
+     - 12
+     - 16
+     - 0.08 to 0.16
 
 The first ten runs took 10.8 s together when they were last timed, and a
 build of the bench with the RTL about 80 s. With ``pileup_rounding`` the
