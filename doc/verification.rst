@@ -515,6 +515,12 @@ which reports every flagged seed that passes the test (``event 0 slot 3
 its flagged passing coverage reads 0+0 in every slot. The gate-level run on a
 1.3 netlist is not part of this record.
 
+In the four-state simulator, ``saturated_seed``, ``workload`` and ``random``
+pass on the 1.4 RTL with both defines and on the 1.1 RTL with
+``PILEUP_ROUNDING`` alone, with the same flag counts as in Verilator, and
+all three fail on the 1.1 RTL with both defines. That simulator does not stop
+at the first error, so ``saturated_seed`` there reaches its own comparison.
+
 Saturated seed mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -600,8 +606,9 @@ yet know the rule.
 against the 40 s limit. A build of the bench took 55 s before and 67 to 94 s
 after, while the load average rose from about 4 to 16.
 
-What was not run for release 1.4: the four-state simulator, the gate-level
-runs and sign-off, including its mutant draw on the 1.4 RTL. Under the 1.4
+What was not run for release 1.4: the other nine runs in the four-state
+simulator, the gate-level runs and sign-off, including its mutant draw on
+the 1.4 RTL. Under the 1.4
 rule about half of the random candidates have their isolated bit cleared by
 the flag (``workload`` isolates 145 of 416 candidates against 305 on release
 1.1), so the isolation test is seen through fewer candidates, and the draw
