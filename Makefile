@@ -243,7 +243,8 @@ $(R14_SYNTH_DIR)/$(TOP).v &: $(HASH_DIR)/r14_synth
 # $(call metal_eco,LAYOUT)
 define metal_eco
 $(call stamp,r14_$(1),flow/metal_eco.tcl flow/spare_settings.tcl tools/metal_eco_hooks.tcl $(FLOW_SETTINGS) \
-  $(EXTRACT_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl constraints/func.sdc $(R13_PNR_DIR)/$(1).odb \
+  $(EXTRACT_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl constraints/func.sdc scripts/compare_routes.py \
+  $(R13_PNR_DIR)/$(1).odb $(R13_PNR_DIR)/$(1).def \
   $(R13_PNR_DIR)/parasitics/$(1)_slow.spef $(R13_PNR_DIR)/parasitics/$(1)_fast.spef,$(PNR_VERSION) $(EXTRACT_VERSION))
 
 $(R14_PNR_DIR)/$(1).odb $(R14_PNR_DIR)/$(1).def $(R14_PNR_DIR)/$(1).v $(R14_PNR_DIR)/$(1)_power.v \
@@ -786,7 +787,7 @@ check-spares:
 # longer count as whole for the spread.
 check-spares-1.4:
 	$(MAKE) --no-print-directory check-spares SPARE_DBS="final:$(R14_PNR_DIR)/final.odb eco:$(R14_PNR_DIR)/eco.odb" \
-	  SPARE_SPREAD_RECORDS="final:10284 eco:10378" SPARE_PATCH=saturated_seed SPARE_LOG=spares_1_4
+	  SPARE_SPREAD_RECORDS="final:11165 eco:10378" SPARE_PATCH=saturated_seed SPARE_LOG=spares_1_4
 
 # Hand-off views of both revisions against the layouts and the block's own
 # timing. The LEF and pin order are checked in one session, and each

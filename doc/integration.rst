@@ -460,13 +460,9 @@ in use:
    * - Revision
      - Spares in use
    * - Base
-     - ``spare_g161`` (``inv_4`` and ``a21oi_2``, slot 0) and
-       ``spare_g061`` (``inv_4`` and ``a21oi_2`` for slot 1, ``inv_2`` and
-       ``nor2_2`` for slot 2, ``mux2_2`` for slot 3)
+     - SPARES_BASE
    * - ECO revision
-     - ``spare_g158`` (``mux2_2`` for slot 0, ``inv_4`` and ``a21oi_2``
-       for slot 1), ``spare_g061`` (``mux2_2``, slot 2) and
-       ``spare_g195`` (``mux2_2``, slot 3)
+     - SPARES_ECO
 
 These groups are no longer whole, so a later change should count on the
 other 212 groups of the base layout and 211 of the ECO layout.

@@ -32,6 +32,7 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set start_instances [llength [$block getInsts]]
+set start_wiring_faults [wiring_faults]
 
 proc read_layout_parasitics {folder} {
   global layout corners
@@ -85,8 +86,20 @@ proc is_free {inst} {
       continue
     }
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match "*_low_*" [$net getName]])} {
-      return 0
+    if {[$iterm isInputSignal]} {
+      set tied 0
+      regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::spare_tie &&
+              [string match "${group}_tie_*" [[$other getInst] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        return 0
+      }
     }
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
       return 0
@@ -97,17 +110,19 @@ proc is_free {inst} {
 
 set free {}
 foreach inst [$block getInsts] {
-  if {[regexp "^(${spare_prefix}g\[0-9\]+)_(inv_2|inv_4|nor2_2|a21oi_2|mux2_2)_0$" [$inst getName] -> group kind] && [is_free $inst]} {
+  if {[regexp "^(${spare_prefix}g\[0-9\]+)_(inv_2|nor2_2|mux2_2)_0$" [$inst getName] -> group kind] && [is_free $inst]} {
     dict set free $group $kind $inst
   }
 }
 
 # Choice of spares
 # Each slot takes a mux2 (flag on S, the old isolated bit on A0, A1 left on
-# its tie), or an inverter of the old bit with a NOR2 or an AOI21 whose two
-# AND inputs share it. The slots together take the spares that add the
-# least wire, estimated as the Manhattan distance along the pins that the
-# gates join, over every choice among each slot's nearest options.
+# its tie), or an inverter of the old bit with a NOR2. An AOI21 with both
+# AND inputs on the inverter would serve too, but the router closes a
+# Metal1 loop between the two pins. The slots together take the spares
+# that add the least wire, estimated as the Manhattan distance along the
+# pins that the gates join, over every choice among each slot's nearest
+# options.
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -124,7 +139,6 @@ proc driver_point {net} {
 set gate_forms {
   mux {mux2_2}
   nor {inv_2 nor2_2}
-  aoi {inv_4 a21oi_2}
 }
 set nearest_options 12
 set slot_options {}
@@ -241,20 +255,11 @@ dict for {slot option} $chosen {
     [$inverter findITerm Y] connect $inverted
     puts $use_file [format "%d %s %s A:%s Y:%s" $slot $group [$inverter getName] [$isolated_net getName] \
       [$inverted getName]]
-    if {$kind eq "nor"} {
-      [free_input $gate A] connect $inverted
-      [free_input $gate B] connect $flag_net
-      [$gate findITerm Y] connect $output
-      puts $use_file [format "%d %s %s A:%s B:%s Y:cand_data\[%d\] %.0f" $slot $group [$gate getName] \
-        [$inverted getName] [$flag_net getName] $bit [expr {$wire / $dbu}]]
-    } else {
-      [free_input $gate A1] connect $inverted
-      [free_input $gate A2] connect $inverted
-      [free_input $gate B1] connect $flag_net
-      [$gate findITerm Y] connect $output
-      puts $use_file [format "%d %s %s A1:%s A2:%s B1:%s Y:cand_data\[%d\] %.0f" $slot $group [$gate getName] \
-        [$inverted getName] [$inverted getName] [$flag_net getName] $bit [expr {$wire / $dbu}]]
-    }
+    [free_input $gate A] connect $inverted
+    [free_input $gate B] connect $flag_net
+    [$gate findITerm Y] connect $output
+    puts $use_file [format "%d %s %s A:%s B:%s Y:cand_data\[%d\] %.0f" $slot $group [$gate getName] \
+      [$inverted getName] [$flag_net getName] $bit [expr {$wire / $dbu}]]
   }
   puts [format "slot %d: %s of %s, about %.0f um of new wire" $slot $kind $group [expr {$wire / $dbu}]]
 }
@@ -327,7 +332,8 @@ proc route_violations {} {
 # Antennas are cured by metal bridges alone, since no cell may be added.
 # Where the router can't close beside held wiring, the held nets that it
 # names give way: they get their wire back as an ordinary routed net,
-# which it may move, and the route runs again.
+# which it may move, and the route runs again. Clock nets and the
+# dont_touch trees of reset and scan enable never give way.
 set route_rounds 3
 set released {}
 global_route
@@ -347,7 +353,7 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
   set remaining {}
   foreach entry $held {
     lassign $entry net wire
-    if {[lsearch -exact $names [$net getName]] >= 0} {
+    if {[lsearch -exact $names [$net getName]] >= 0 && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} {
       release $net $wire
       lappend released $net
     } else {
@@ -358,11 +364,20 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
   puts "held nets that give way: [llength $released]"
 }
 foreach net $released {
-  puts "  [$net getName][expr {[$net getSigType] eq "CLOCK" ? " (clock)" : ""}]"
+  puts "  [$net getName]"
 }
+
+# Rings of wire on the routed nets are opened while the rest is still
+# held, so that the loops of earlier releases stay as they were.
+puts "wiring markers left: [open_wire_rings]"
 foreach entry $held {
   release {*}$entry
 }
+set rerouted_file [open $report_dir/${layout}_rerouted.txt w]
+foreach net [concat $touched $released] {
+  puts $rerouted_file [$net getName]
+}
+close $rerouted_file
 
 # Kept from later changes
 foreach net [concat $touched $created] {
@@ -392,10 +407,17 @@ puts "router violations: $violations"
 if {$violations > 0} {
   error "$violations router violations left"
 }
+set end_wiring_faults [wiring_faults]
+puts "wiring faults: $end_wiring_faults, $start_wiring_faults in the 1.3 layout"
+if {$end_wiring_faults > $start_wiring_faults} {
+  error "the change adds [expr {$end_wiring_faults - $start_wiring_faults}] wiring faults"
+}
 
 # Results
 write_db $pnr_dir/$layout.odb
 write_def $pnr_dir/$layout.def
+exec $::env(PYTHON_EXE) [file join [file dirname [info script]] .. scripts compare_routes.py] \
+  --expect $report_dir/${layout}_rerouted.txt [file rootname $start_db].def $pnr_dir/$layout.def >@ stdout 2>@ stderr
 write_verilog -remove_cells $fill_cells $pnr_dir/$layout.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $pnr_dir/${layout}_power.v
 

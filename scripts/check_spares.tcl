@@ -75,8 +75,8 @@ result [expr {![dict exists $groups ""]}] \
 # From release 1.4 the saturated-seed patch (SPARE_PATCH=saturated_seed)
 # uses spares at the output register of each candidate slot of a word. The
 # isolated bit's D input must come from a mux2 (flag on S, the old bit on
-# A0, A1 on its tie), or from a NOR2 or an AOI21 after an inverter of the
-# old bit, the flag on B or B1, all of one group. The flag is the net at
+# A0, A1 on its tie), or from a NOR2 after an inverter of the old bit, the
+# flag on B, all of one group. The flag is the net at
 # the D input of the slot's flag register. Every other spare stays free.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -119,7 +119,6 @@ if {$patch eq "saturated_seed"} {
   set forms {
     sg13g2_mux2_2 {X {S flag A0 isolated A1 tie}}
     sg13g2_nor2_2 {Y {B flag A inverted}}
-    sg13g2_a21oi_2 {Y {B1 flag A1 inverted A2 inverted}}
   }
   for {set slot 0} {$slot < 4} {incr slot} {
     set bit [expr {32 * $slot + 25}]
@@ -167,7 +166,7 @@ if {$patch eq "saturated_seed"} {
         }
         inverted {
           set inverter [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
-          if {$inverter eq "NULL" || [[[$inverter getInst] getMaster] getName] ni {sg13g2_inv_2 sg13g2_inv_4} ||
+          if {$inverter eq "NULL" || [[[$inverter getInst] getMaster] getName] ne "sg13g2_inv_2" ||
               [group_of [$inverter getInst]] ne [group_of $gate]} {
             lappend use_faults "$where is not driven by an inverter of its group"
             continue

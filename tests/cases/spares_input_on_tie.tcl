@@ -21,7 +21,7 @@ if {$gate eq "" || ![string match spare_g* [$gate getName]]} {
   error "$::env(SPARE_DB): cand_data\[25\] is not driven by a spare"
 }
 regexp {^(spare_g[0-9]+)_} [$gate getName] -> group
-set pin [dict get {sg13g2_mux2_2 S sg13g2_nor2_2 B sg13g2_a21oi_2 B1} [[$gate getMaster] getName]]
+set pin [dict get {sg13g2_mux2_2 S sg13g2_nor2_2 B} [[$gate getMaster] getName]]
 set tie [[[$block findInst ${group}_tie_0] findITerm L_LO] getNet]
 
 $gate setDoNotTouch 0
