@@ -460,12 +460,16 @@ in use:
    * - Revision
      - Spares in use
    * - Base
-     - SPARES_BASE
+     - ``spare_g161`` (``mux2_2``, slot 0), ``spare_g034`` (``mux2_2``,
+       slot 1) and ``spare_g061`` (``inv_2`` and ``nor2_2`` for slot 2,
+       ``mux2_2`` for slot 3)
    * - ECO revision
-     - SPARES_ECO
+     - ``spare_g158`` (``mux2_2`` for slot 0, ``inv_2`` and ``nor2_2``
+       for slot 1), ``spare_g061`` (``mux2_2``, slot 2) and
+       ``spare_g195`` (``mux2_2``, slot 3)
 
 These groups are no longer whole, so a later change should count on the
-other 212 groups of the base layout and 211 of the ECO layout.
+other 211 groups of each layout.
 
 Spare cells
 ~~~~~~~~~~~
