@@ -404,7 +404,7 @@ ci:
 	@$(SIGNOFF_RUN) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function > $(LOG_DIR)/ci_function.log 2>&1 & \
 	function=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 final eco release-1.1 || status=1; \
+	$(MAKE) --no-print-directory -j 2 final eco release-1.1 rtl-1.4 synth-1.4 || status=1; \
 	wait $$function || status=1; \
 	cat $(LOG_DIR)/ci_function.log; \
 	exit $$status
@@ -480,8 +480,9 @@ ci-1.2: check-release-1.1
 # The 1.2 layouts against their release hashes, the spare stage of both
 # revisions side by side, the two equivalence proofs with the 1.1 RTL side
 # by side, our slack and router checks on the stage's own reports, and the
-# spare check. The 1.4 synthesis and stages, which start from the 1.3
-# layouts, run beside the proofs.
+# spare check. The 1.4 stages, which start from the 1.3 layouts, run
+# beside the proofs, and the 1.4 synthesis already ran beside the 1.0
+# flow.
 .PHONY: ci-1.3
 ci-1.3: check-release-1.2
 	$(MAKE) --no-print-directory -j 2 final-1.3 eco-1.3
