@@ -498,8 +498,13 @@ simulator.
        a rerouted clock net or on a rerouted net that was neither changed
        nor released.
      - ``scripts/compare_routes.py`` on the 1.3 and 1.4 DEFs: 12 nets
-       rerouted on the base layout, 14 on the ECO revision, no clock net
-     - open
+       rerouted on the base layout, 14 on the ECO revision, no clock net.
+       Fixed in the stage: clock nets and dont_touch nets never give way,
+       and the stage runs ``compare_routes.py --expect`` with the nets that
+       it changed and released, which fails on a rerouted clock net and on
+       any other rerouted net (test case in the test case table). On the
+       rebuilt layouts it passed with 13 nets (base) and 14 (ECO revision)
+     - closed in 1.4
    * - W2
      - The stage never checks that the held nets got their own wiring back
        and that no net stayed special. Its checks cover only the instance
@@ -512,8 +517,9 @@ simulator.
      - DEF comparison of 1.3 and 1.4: components, pins and special nets are
        identical, and so are 145,603 of 145,615 nets (base) and 145,996 of
        146,010 (ECO revision). Only VDD and VSS are special, and no regular
-       net has special wiring.
-     - open
+       net has special wiring. Covered since by the route comparison of W1,
+       which the stage runs on every build
+     - closed in 1.4
    * - W3
      - The router leaves a Metal1 loop on ``saturated_slot1_inverted`` at
        (2453.76, 1495.20) on the base layout, where the inverter output
@@ -526,8 +532,13 @@ simulator.
        the start layout, or the loop is recorded with its reason. DRC and
        LVS must still pass on the layout (W5).
      - Wiring check on all four databases: 2 faults on both 1.3
-       layouts and on the 1.4 ECO revision, 3 on the 1.4 base layout
-     - open
+       layouts and on the 1.4 ECO revision, 3 on the 1.4 base layout.
+       Fixed in the stage: the AOI21 form, whose two AND inputs on one net
+       closed the loop, is no longer used, rings on the routed nets are
+       opened while the rest is held, and the stage fails on any wiring
+       fault beyond the start layout's. The rebuilt layouts have the two
+       faults of 1.3
+     - closed in 1.4
    * - W4
      - The stage treats a spare input as free when its net name matches
        ``*_low_*``, without checking that a tie of the same group drives it.
@@ -540,8 +551,12 @@ simulator.
        spare check does. The spare check compares the old bit's net with
        the register's D net in the 1.3 database.
      - Net names of both 1.4 DEFs (only spare ties match), proofs
-       ``equiv_final_1_4_scan`` and ``equiv_eco_1_4_scan``
-     - open
+       ``equiv_final_1_4_scan`` and ``equiv_eco_1_4_scan``. The stage's
+       ``is_free`` now asks for a tie cell of the spare's own group. The
+       spare check still takes any design net with one load as the old
+       bit, since it reads the 1.4 database alone. Listed as a weakness,
+       which the proofs cover
+     - stage fixed, check listed
    * - W5
      - Only sign-off's slack and electrical checks, and the frozen check on
        the ECO revision, have run on the 1.4 layouts. DRC, LVS, antennas,
@@ -551,9 +566,10 @@ simulator.
      - medium
      - Run the whole sign-off of both 1.4 configurations before the
        release and record it.
-     - ``signoff run`` of ``isolation_engine_1_4.toml`` and
-       ``isolation_engine_eco_1_4.toml`` (not run in this review)
-     - open
+     - ``signoff run --release`` of ``isolation_engine_1_4.toml`` and
+       ``isolation_engine_eco_1_4.toml`` (runs R12 and E11), and the DRC
+       deck's extra rules on both layouts (runs R13 and E12)
+     - see the runs
    * - W6
      - The spread miss of the spare plan grows, because used groups no
        longer count as whole: 10,284 cells of the base layout and 10,378 of
@@ -566,8 +582,10 @@ simulator.
        and the release notes give them with the groups in use.
      - ``scripts/check_spares.tcl`` with ``SPARE_PATCH=saturated_seed`` on
        both 1.4 databases: every item passes, and the spread is a miss at
-       the counts above
-     - open
+       the counts above. On the rebuilt layouts, which use three groups on
+       each revision, the counts are 11,165 and 10,378, the records of
+       ``make check-spares-1.4``
+     - listed miss
    * - W7
      - Setup and hold of the changed paths in both modes at three corners.
        The worst setup at slow is 0.503 ns at ``cand_data[121]`` of the
@@ -652,6 +670,16 @@ simulator.
      - Register names of the three netlists, proof reports of both 1.4
        netlists and of the 1.3 netlist under the 1.4 RTL
      - passed
+
+The fixes of W1 to W4 changed the stage, and both 1.4 layouts were built
+again. Without the AOI21 form the base layout takes ``spare_g034``'s mux2
+for slot 1 (about 413 um of new wire), and ``net12906`` of the base layout
+and ``_002526_`` of the ECO revision gave way to the router. The worst
+setup of a changed path at slow is then 0.501 ns at ``cand_data[121]`` on
+the base layout and 0.574 ns on the ECO revision, and the hold of the eight
+D inputs at fast is at least 0.223 ns (the stage's own report on
+sign-off's extraction). The figures of W7 to W11 are from the first
+layouts.
 
 The review did not check DRC, LVS, IR drop or current density of the 1.4
 layouts, endpoints away from the output registers beyond sign-off's worst
