@@ -55,6 +55,20 @@ isolation_engine_1_3,setup_slack_ns,0.172027
 isolation_engine_1_3,synth_cells,118452
 isolation_engine_1_3,timed_endpoints,134614
 isolation_engine_1_3,wire_length_um,1.02087e+07
+isolation_engine_1_4,bench_cycles_per_event,48
+isolation_engine_1_4,cell_area_um2,2.64813e+06
+isolation_engine_1_4,core_area_um2,4.25909e+06
+isolation_engine_1_4,die_area_um2,4.60966e+06
+isolation_engine_1_4,excepted_endpoints,9720
+isolation_engine_1_4,exceptions,18
+isolation_engine_1_4,hold_slack_ns,0.044218
+isolation_engine_1_4,max_delays_ns,6.25
+isolation_engine_1_4,period_ns,6.25
+isolation_engine_1_4,power_mw,135.092
+isolation_engine_1_4,setup_slack_ns,0.172027
+isolation_engine_1_4,synth_cells,118478
+isolation_engine_1_4,timed_endpoints,134614
+isolation_engine_1_4,wire_length_um,1.02095e+07
 isolation_engine_eco,bench_cycles_per_event,48
 isolation_engine_eco,cell_area_um2,2.60029e+06
 isolation_engine_eco,core_area_um2,4.25909e+06
@@ -111,3 +125,17 @@ isolation_engine_eco_1_3,setup_slack_ns,0.170927
 isolation_engine_eco_1_3,synth_cells,118452
 isolation_engine_eco_1_3,timed_endpoints,134614
 isolation_engine_eco_1_3,wire_length_um,1.02925e+07
+isolation_engine_eco_1_4,bench_cycles_per_event,48
+isolation_engine_eco_1_4,cell_area_um2,2.6523e+06
+isolation_engine_eco_1_4,core_area_um2,4.25909e+06
+isolation_engine_eco_1_4,die_area_um2,4.60966e+06
+isolation_engine_eco_1_4,excepted_endpoints,9720
+isolation_engine_eco_1_4,exceptions,18
+isolation_engine_eco_1_4,hold_slack_ns,0.044161
+isolation_engine_eco_1_4,max_delays_ns,6.25
+isolation_engine_eco_1_4,period_ns,6.25
+isolation_engine_eco_1_4,power_mw,135.136
+isolation_engine_eco_1_4,setup_slack_ns,0.170927
+isolation_engine_eco_1_4,synth_cells,118478
+isolation_engine_eco_1_4,timed_endpoints,134614
+isolation_engine_eco_1_4,wire_length_um,1.02931e+07
