@@ -148,8 +148,10 @@ Open, or measured only in part:
   the release clone's but for its stream dates): 862 rules, no marker, in 68
   minutes. The same run on the ECO layout was started afterwards and stopped
   unfinished after 65 minutes, at the end of the session's time, since the
-  first release runs had been lost to the machine's memory and run again. It
-  is still to be made.
+  first release runs had been lost to the machine's memory and run again.
+  It was made afterwards as run E10, on the working build's ECO layout,
+  whose GDS equals E9's but for its stream dates: 862 rules, no marker, in
+  76 minutes.
 - Everything listed as open under Release 1.2 and earlier still holds,
   except the shift views and the hand-off check's slews and ports, which
   this release closes.

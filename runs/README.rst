@@ -243,6 +243,15 @@ follows the table.
      - n/a
      - 0
      - n/a
+   * - E10
+     - ``c1c8dbb`` (E9's layout)
+     - Release 1.3 ECO revision, DRC with the extra rules only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's

@@ -243,7 +243,10 @@ Not done
   its stream dates (``scripts/compare_gds.py``). The run on the ECO layout
   was started afterwards and stopped unfinished after 65 minutes, at the
   end of the session's time, since the release runs had to be repeated.
-  Only the release runs' main rules have judged that layout.
+  It was run again later as E10, alone on the machine, on the working
+  build's ECO layout, whose GDS equals E9's but for its stream dates
+  (``scripts/compare_gds.py``): 862 rules, no marker, in 76 minutes
+  (4,531 s in the check, 8.3 GB in sign-off's own process).
 - The metal-only change of the integration notes was rehearsed only among
   spares (``tests/cases/metal_eco_rehearsal.tcl``: a spare inverter into
   input A of the group's NAND, on a copy of R10's layout). The router

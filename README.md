@@ -60,8 +60,6 @@ notes.
 - Sign-off's frozen `clock_tree` check counts the spare flip-flops as added
   registers, so both configurations list them under `except` (Release 1.3).
 - A metal-only change was rehearsed among spares alone (Release 1.3).
-- The DRC deck's extra rules have not yet finished on the 1.3 ECO layout
-  (Release 1.3).
 - At the candidate outputs the flow's timer reads 0.13 to 0.15 ns less
   setup and 0.05 ns less hold than sign-off (Release 1.2).
 - The timing ECO keeps changes made on the timer's estimate of unrouted
