@@ -244,7 +244,7 @@ follows the table.
      - 0
      - n/a
    * - E10
-     - ``c1c8dbb`` (E9's layout)
+     - ``d821264`` (E9's layout)
      - Release 1.3 ECO revision, DRC with the extra rules only
      - n/a
      - n/a
