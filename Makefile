@@ -505,8 +505,9 @@ ci-1.3: check-release-1.2
 
 # Release 1.4 in CI
 # The 1.3 layouts against their release hashes, the two proofs of the 1.4
-# netlists with the 1.4 RTL side by side with the spare check of the 1.4
-# layouts, then our slack and router checks on the stage's own reports.
+# netlists with the 1.4 RTL side by side with the spare check and the
+# directed run of the 1.4 rule on both 1.4 netlists, then our slack and
+# router checks on the stage's own reports.
 R14_EQUIV = BUILD=$(R14_DIR) DESIGN=$(R14_DIR)/design.json EQUIV_THREADS=2 $(EQUIV)
 
 .PHONY: ci-1.4
@@ -518,7 +519,7 @@ ci-1.4: check-release-1.3 rtl-1.4 synth-1.4 final-1.4 eco-1.4
 	$(R14_EQUIV) $(R14_PNR_DIR)/eco_1_4.v scan > $(LOG_DIR)/r14_equiv_eco.log 2>&1 & \
 	eco=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory check-spares-1.4 || status=1; \
+	$(MAKE) --no-print-directory check-spares-1.4 check-gates-1.4 || status=1; \
 	wait $$final || { status=1; tail -5 $(LOG_DIR)/r14_equiv_final.log; }; \
 	wait $$eco || { status=1; tail -5 $(LOG_DIR)/r14_equiv_eco.log; }; \
 	grep -h "Verdict" $(LOG_DIR)/r14_equiv_final.log $(LOG_DIR)/r14_equiv_eco.log; \
@@ -609,7 +610,7 @@ signoff-1.4: release-1.4
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R14_PNR_DIR)/eco.v CLOCK_DB=$(R14_PNR_DIR)/eco.odb \
 	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1_4/parasitics EM_DB=$(R14_PNR_DIR)/eco.odb \
 	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco_1_4/ir XPROP_RTL_DIR=$(R14_DIR)/rtl CHECK_DIR=$(BUILD)/checks/eco_1_4 || status=1; \
-	$(MAKE) --no-print-directory check-spares-1.4 || status=1; \
+	$(MAKE) --no-print-directory check-spares-1.4 check-gates-1.4 || status=1; \
 	exit $$status
 
 # Release 1.3 layouts
@@ -789,6 +790,28 @@ check-spares:
 check-spares-1.4:
 	$(MAKE) --no-print-directory check-spares SPARE_DBS="final:$(R14_PNR_DIR)/final.odb eco:$(R14_PNR_DIR)/eco.odb" \
 	  SPARE_SPREAD_RECORDS="final:11165 eco:10378" SPARE_PATCH=saturated_seed SPARE_LOG=spares_1_4
+
+# The directed run of the release 1.4 rule on both routed 1.4 netlists, in
+# the four-state simulator with the kit's cell models. A run passes when
+# its last line is BENCH PASS.
+GATE_NETLISTS ?= base:$(R14_PNR_DIR)/final.v eco:$(R14_PNR_DIR)/eco.v
+GATE_RUN ?= +test=saturated_seed +seed=12
+
+.PHONY: check-gates-1.4
+check-gates-1.4:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for entry in $(GATE_NETLISTS); do \
+	  log=$(CHECK_DIR)/saturated_seed_$${entry%%:*}.log; \
+	  $(SIM4_GATES) -DFUNCTIONAL $(addprefix -D,$(R14_DEFINES)) $(GATE_MODELS) $${entry#*:} $(BENCH) \
+	    --top $(TOP)_tb $(GATE_RUN) +period_ns=6.25 > $$log 2>&1 || true; \
+	  if [ "$$(grep -x 'BENCH PASS\|BENCH FAIL' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS saturated_seed on $${entry#*:}"; \
+	  else \
+	    echo "FAIL saturated_seed on $${entry#*:}, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Hand-off views of both revisions against the layouts and the block's own
 # timing. The LEF and pin order are checked in one session, and each
