@@ -797,6 +797,14 @@ check-spares-1.4:
 GATE_NETLISTS ?= base:$(R14_PNR_DIR)/final.v eco:$(R14_PNR_DIR)/eco.v
 GATE_RUN ?= +test=saturated_seed +seed=12
 
+# Picture of the 1.4 change on each layout, beside the layout's own
+.PHONY: pictures-1.4
+pictures-1.4: final-1.4 eco-1.4
+	for stage in final eco; do \
+	  QT_QPA_PLATFORM=offscreen STAGE=$$stage BUILD=$(R14_DIR) openroad -gui -exit flow/draw_change.tcl \
+	    > $(LOG_DIR)/r14_$${stage}_change.log 2>&1 || { tail -5 $(LOG_DIR)/r14_$${stage}_change.log; exit 1; }; \
+	done
+
 .PHONY: check-gates-1.4
 check-gates-1.4:
 	@mkdir -p $(CHECK_DIR)
