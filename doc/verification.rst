@@ -168,7 +168,9 @@ stimulus and the ring clock's drift.
        alternate per eta bin and cores on the ET edges (edges out of order),
        four pairs of events where seeds in row 44 (windows complete in T+56)
        are followed back to back by seeds in row 3 (windows start in T+57)
-       in the same slots, six events with up to nine seeds in a row,
+       in the same slots, six events with up to nine seeds in a row, 64
+       events whose row 21 holds seeds that rank above every seed of row 20,
+       which is merged one cycle earlier (survivors of release 1.4, below),
        restarts after 21 and 47 rows while the previous event replays, extra
        rows after row 47 and ``tower_start`` without ``tower_valid``. Then
        settings whose edges have bit 11 set (three also bit 12 or 13) and a
@@ -640,8 +642,8 @@ workload is 48 cycles per event, the specification's target.
      - 0.29
    * - ``contents``
      - 3
-     - 48
-     - 0.84
+     - 112
+     - 0.30 to 0.32
    * - ``config``
      - 4
      - 13

@@ -1124,6 +1124,36 @@ module isolation_engine_tb;
         ev.put(r, cols[i], ets[i]);
       return ev;
     endfunction
+
+    // Lead seeds in row 3, seeds in row 20 and, merged one cycle later,
+    // seeds in row 21 that rank above all of row 20 and below the lead. The
+    // tower above each seed of one of the two rows raises its core, to keep
+    // that row in the output. count + next must be at most 9.
+    function tower_event merge_rows(int lead, int count, int next, bit raise_next);
+      tower_event ev;
+      int ets [$];
+      ev = blank();
+      for (int i = 0; i < lead; i++)
+        ev.put(3, 4 + 8 * i, 1023 - i);
+
+      for (int i = 0; i < count; i++)
+        ets.push_back(620 - 9 * i - range(0, 4));
+      shuffle(ets);
+      foreach (ets[i]) begin
+        ev.put(20, 4 + 2 * i, ets[i]);
+        if (!raise_next)
+          ev.put(19, 4 + 2 * i, ets[i] - 1);
+      end
+
+      for (int i = 0; i < next; i++) begin
+        int et;
+        et = 900 - 25 * i - range(0, 20);
+        ev.put(21, 20 - 2 * i, et);
+        if (raise_next)
+          ev.put(20, 20 - 2 * i, et - 1);
+      end
+      return ev;
+    endfunction
   endclass
 
   stimulus gen;
@@ -1984,6 +2014,17 @@ module isolation_engine_tb;
     // up to nine seeds a row
     for (int turn = 0; turn < 6; turn++)
       send_event(gen.dense(turn % 2 == 0));
+
+    // two rows of seeds merged back to back, the later row ranking higher
+    for (int lead = 0; lead < 4; lead++)
+      for (int next = 1; next < 9; next++)
+        for (int raise = 0; raise < 2; raise++) begin
+          ev = gen.merge_rows(lead, 9 - next, next, raise == 1);
+          void'(gen.model.evaluate(ev.rows, settings));
+          if (gen.model.seed_count != lead + 9)
+            fail($sformatf("bench: merge event with %0d lead seeds has %0d seeds", lead, gen.model.seed_count));
+          send_event(ev);
+        end
 
     // restart during replay of the previous event, at row 20 and at row 47
     ev = gen.realistic();
