@@ -801,6 +801,160 @@ specification's minimum reset of 200 ns with both clocks running gives 32
 core edges, which flush the five-stage delay line. A test would need a reset
 shorter than the specification allows or a stopped clock.
 
+Survivors of the release 1.4 draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw on the release 1.4 RTL caught 26 of 30 mutants over all modules and
+16 of 20 in the control logic. Five of its eight survivors are explained
+above (4, 106, 25, 98 and 104). The other three are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 31
+     - In the seed finder's merge, the order bit of place 9 against entry 1
+       of the next row cleared whenever place 9 is taken from entry 6 of the
+       row being merged
+     - Caught by ``contents`` since the merge events below were added
+   * - 13
+     - ``second_word`` of the output stage without its asynchronous reset
+     - Cannot be seen at the ports (below)
+   * - 110
+     - ``replay_valid`` stuck at 1 in the window test of slot 1 of lane 3
+       (seed rank 9)
+     - Cannot be seen at the ports (below)
+
+The draw names only the statement of mutant 31, which sits in three loops.
+In the draw's netlist the mutated OR is selected by ``take_new[9][6]`` and
+compares ``next_et[1]`` with ``new_et[6]``. It acts when place 9 of the
+merged list is taken from the seventh seed of a row, with three earlier
+seeds ranking ahead of it, and it clears ``new_ahead[9][1]`` for the next
+cycle. If the second seed of the next row has a higher ET, that row's merge
+then puts the list entry one place early, where it is ORed with the entry
+that belongs there, and takes the new seed twice. The dense events of
+``contents``, the nearest earlier case, have their rows of seeds two rows
+apart.
+
+``contents`` now sends 64 such events. Each has 0 to 3 bare lead seeds in
+row 3 (ET 1021 to 1023), then ``count`` seeds in row 20 (ET 553 to 620) and
+``next`` seeds in row 21 (ET 705 to 900), with ``count + next = 9``, so
+that the two rows fill the seed columns and the list holds every seed of
+the event. When row 21 is merged, every order bit between a seed of row 20
+and a seed of row 21 is set. A stuck bit then corrupts either the row 20
+seeds or the row 21 seeds, so in half of the events the tower above each
+seed of row 20 raises its core above the lead's, which puts all of row 20
+in the output, and in the other half the tower above each seed of row 21
+does the same for that row. The bench checks with the model that each event
+gives its planned number of seeds. Together the events set the bit of
+place ``k = lead + m`` against entry ``j`` for every seed ``m`` of row 20
+and entry ``j`` of row 21 with ``m + j`` of 7 or less. Only the drawn bit
+was tried as a mutant. It fails at the second
+word of the event with three lead seeds, seven seeds in row 20 and two in
+row 21, where the ORed seed of columns 6 and 10 shows up in column 14:
+
+.. code-block:: text
+
+   cycle 13783: word 1 of the event ending in 13714 (settings '{'h1})
+     got      [et 1185 r 20 c 14 iso 0 hf 6 fl 7] [et 1161 r 20 c 16 iso 0 hf 0 fl 1] ...
+     expected [et 1161 r 20 c 16 iso 0 hf 0 fl 1] [et 1149 r 20 c 6 iso 0 hf 6 fl 1] ...
+
+Mutant 13 leaves ``second_word`` loaded from ``sorted_valid`` at every core
+edge, also while the core reset is asserted. ``sorted_valid`` is the last
+stage of the sorter's strobes and is reset by the same ``core_rst_n``, so it
+is 0 for as long as the reset lasts. The synchronizer releases
+``core_rst_n`` at a clock edge, and at that edge ``second_word`` loads 0, as
+it does at every earlier edge of the reset. In the first cycle after the
+release the register therefore holds 0 in both designs, and it follows
+``sorted_valid`` in the same way from then on. A reset in the cycle after
+word 0, while ``second_word`` is 1, clears it at the next edge. The two
+registers that read it, ``cand_valid`` and ``cand_data``, are held at zero
+until then. A register that kept its value through the reset would be seen:
+``reset_core`` resets while word 0 is at the outputs and requires zero
+outputs in the first cycle after the release, and the patch
+``mutant_second_word_held`` fails there (``cycle 29130: output valid 1
+first 0 ... where none is due``). With ``test_mode`` at 1 the reset bypasses
+the synchronizer, but it is held at 0 in functional mode.
+
+Mutant 110 differs from the design only in a cycle in which the lane's
+``replay_valid`` is low while the slot's ``seed_live`` is high and the
+offset of the replay row is below 7. With ``replay_valid`` low there is no
+first row, so ``seed_live`` is ``position_valid``. The replay row is the
+event buffer's read counter, passed on every edge through the read tags and
+the fanout registers together with ``replay_valid``. The counter runs
+through rows 0 to 47 without a pause and stops at 48, and it is 0 only
+after a reset. Row 48 gives an offset of ``51 - seed_row``, which is 7 or
+more for every seed row (3 to 44). Row 0 with ``replay_valid`` low is seen
+only between a core reset and the first replay, and ``position_valid`` is
+then still 0, because only a first replay row loads it. The window test
+therefore never opens on an idle bus, in any slot of any lane.
+
+``scripts/check_bench_mutants.sh`` works as the saturation script does, on a
+copy of the release 1.4 RTL, and runs ``contents`` and ``reset_core`` on
+each patch of ``tests/cases/bench_mutants/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Patch
+     - Change
+     - Result
+   * - ``mutant_merge_order``
+     - Mutant 31 as drawn
+     - caught by ``contents``
+   * - ``mutant_second_word_held``
+     - ``second_word`` left out of the reset branch, so that it keeps its
+       value through a reset
+     - caught by ``reset_core``
+   * - ``equivalent_second_word``
+     - Mutant 13 as drawn, ``second_word`` in a register of its own without
+       a reset
+     - ``SURVIVED``, exit status 1
+   * - ``equivalent_idle_replay``
+     - Mutant 110, with ``replay_valid`` left out of the window test of
+       every slot in every lane
+     - ``SURVIVED``, exit status 1
+
+By default the script takes the ``mutant_*`` patches. With all four on the
+command line it took 206 s at ``-O0`` (47 s for the unmutated build, 21 to
+34 s a patch) and exited with status 1. With ``MUTANT_RUNS=all`` both
+equivalent patches pass all twelve runs.
+
+The merge events add 64 events to ``contents`` (112 instead of 48), and the
+twelve runs stay near 5 s against the 40 s limit. Wall times on a machine
+shared with layout runs (load average 7 to 9), two calls each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and RTL
+     - Twelve runs before (s)
+     - Twelve runs after (s)
+     - ``contents`` after (s)
+   * - 1.0
+     - not timed
+     - 5.00 to 5.06
+     - 0.30
+   * - 1.1
+     - not timed
+     - 4.93 to 5.04
+     - 0.32
+   * - 1.4
+     - 5.09 to 5.37
+     - 4.92 to 4.98
+     - 0.32
+
+``contents`` took 0.40 s on release 1.4 before the change, so the load
+of the machine moves these figures more than the new events do.
+
+All twelve runs pass on the three builds (``make sim``, ``make sim-1.1`` and
+``make sim-1.4``). The merge events were not run in the four-state simulator
+or at gate level.
+
 Not covered
 -----------
 
