@@ -427,9 +427,10 @@ ci:
 	$(MAKE) --no-print-directory ci-1.4
 
 # Release 1.1 in CI
-# The ECO stages of both revisions and the two equivalence proofs run side
-# by side, then sign-off's function checks on the 1.1 RTL and bench, the
-# mutants of the rounding, our slack and router checks and the scan shift.
+# The ECO stages of both revisions, then the two equivalence proofs side by
+# side with sign-off's function checks on the 1.1 RTL and bench and the
+# mutants of the rounding, which read no layout, and then our slack and
+# router checks and the scan shift.
 .PHONY: ci-1.1
 ci-1.1: check-release-1.0 synth-1.1 $(R11_PATCH)
 	$(MAKE) --no-print-directory -j 2 final-1.1 eco-1.1
@@ -437,13 +438,19 @@ ci-1.1: check-release-1.0 synth-1.1 $(R11_PATCH)
 	final=$$!; \
 	BUILD=$(R11_DIR) DESIGN=$(R11_DIR)/design.json $(EQUIV) $(R11_PNR_DIR)/eco.v scan > $(LOG_DIR)/r11_equiv_eco.log 2>&1 & \
 	eco=$$!; \
+	$(SIGNOFF_R11_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_function_1_1 \
+	  > $(LOG_DIR)/ci_function_1_1.log 2>&1 & \
+	function=$$!; \
+	scripts/check_pileup_mutants.sh > $(LOG_DIR)/ci_pileup_mutants.log 2>&1 & \
+	mutants=$$!; \
 	status=0; \
 	wait $$final || { status=1; tail -5 $(LOG_DIR)/r11_equiv_final.log; }; \
 	wait $$eco || { status=1; tail -5 $(LOG_DIR)/r11_equiv_eco.log; }; \
+	wait $$function || status=1; \
+	wait $$mutants || status=1; \
 	grep -h "Verdict" $(LOG_DIR)/r11_equiv_final.log $(LOG_DIR)/r11_equiv_eco.log; \
+	cat $(LOG_DIR)/ci_function_1_1.log $(LOG_DIR)/ci_pileup_mutants.log; \
 	exit $$status
-	$(SIGNOFF_R11_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_function_1_1
-	scripts/check_pileup_mutants.sh
 	scripts/check_slack.py $(R11_PNR_DIR)/reports/final_timing.rpt $(R11_PNR_DIR)/reports/eco_timing.rpt
 	scripts/check_route.py $(R11_PNR_DIR)/reports/final_route_drc.rpt
 	scripts/check_route.py $(R11_PNR_DIR)/reports/eco_route_drc.rpt
@@ -773,15 +780,20 @@ SPARE_PATCH ?=
 SPARE_LOG ?= spares
 
 .PHONY: check-spares check-spares-1.4
+# The layouts are checked side by side, each into a log of its own, and
+# the results are printed in the order of SPARE_DBS.
 check-spares:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for entry in $(SPARE_DBS); do \
 	  layout=$${entry%%:*}; \
 	  record=$$(for pair in $(SPARE_SPREAD_RECORDS); do [ $${pair%%:*} != $$layout ] || echo $${pair#*:}; done); \
-	  $(call check_layout,$(SPARE_LOG)_$$layout,SPARE_DB=$${entry#*:} SPARE_SPREAD_RECORD=$$record \
-	    SPARE_PATCH=$(SPARE_PATCH) $(PNR) scripts/check_spares.tcl) || status=1; \
+	  ( $(call check_layout,$(SPARE_LOG)_$$layout,SPARE_DB=$${entry#*:} SPARE_SPREAD_RECORD=$$record \
+	    SPARE_PATCH=$(SPARE_PATCH) $(PNR) scripts/check_spares.tcl) > $(CHECK_DIR)/$(SPARE_LOG)_$$layout.result ) & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for entry in $(SPARE_DBS); do cat $(CHECK_DIR)/$(SPARE_LOG)_$${entry%%:*}.result; done; \
 	exit $$status
 
 # The 1.4 layouts use spares of a few groups for the saturated-seed patch,
