@@ -608,13 +608,18 @@ yet know the rule.
 against the 40 s limit. A build of the bench took 55 s before and 67 to 94 s
 after, while the load average rose from about 4 to 16.
 
-What was not run for release 1.4: the other nine runs in the four-state
-simulator, the gate-level runs and sign-off, including its mutant draw on
-the 1.4 RTL. Under the 1.4
-rule about half of the random candidates have their isolated bit cleared by
-the flag (``workload`` isolates 145 of 416 candidates against 305 on release
-1.1), so the isolation test is seen through fewer candidates, and the draw
-may catch fewer mutants of the lanes than on release 1.1.
+Under the 1.4 rule about half of the random candidates have their
+isolated bit cleared by the flag (``workload`` isolates 145 of 416
+candidates against 305 on release 1.1), so the isolation test is seen
+through fewer candidates. The release runs R12 and E11 then ran sign-off's
+bench, coverage, gate-level and mutant checks on the 1.4 RTL and both 1.4
+netlists, and all passed: 100% of lines and 99.2% of branches, every run
+at gate level from three random starts and from all ones, and 26 of 30 and
+16 of 20 mutants caught, against 27 of 30 and 16 of 20 on the 1.1 RTL of
+release 1.3. Its new survivors are discussed below. ``make check-gates-1.4``
+runs ``saturated_seed`` on both 1.4 netlists in the four-state simulator,
+and it fails on the 1.3 base netlist. The other nine runs have not been
+run in the four-state simulator on the 1.4 RTL.
 
 Results
 -------
