@@ -9,8 +9,165 @@ layouts of the one before, and the earlier layouts still rebuild byte for
 byte from the same checkout. Release 1.1 rounds the pileup correction to
 nearest by a functional ECO on both routed revisions, release 1.2 puts setup
 margin back on its paths by a timing ECO, with timing views that carry the
-block's on-chip variation, and release 1.3 puts spare cells into the base
-layers of both layouts and adds timing views of the scan shift mode.
+block's on-chip variation, release 1.3 puts spare cells into the base
+layers of both layouts and adds timing views of the scan shift mode, and
+release 1.4 changes the isolated bit of a saturated seed by spare gates, in
+metal alone.
+
+Release 1.4
+-----------
+
+Release 1.4 makes a late change of function: a seed whose tower reached
+full scale (flag bit 15) is never reported as isolated (specification,
+section Isolation). The RTL change is ``eco/saturated_seed.patch`` on the
+1.1 RTL, which clears the isolated bit at the D input of the output
+register of each candidate slot where the flag's D input is set, so no
+register is added. ``flow/metal_eco.tcl`` makes the same change on both
+routed 1.3 layouts by spare gates of their groups, a mux2 or an inverter
+with a NOR2 a slot, and routes only the nets whose pins change while every
+other net is held (integration notes, section Spare cells). Every base
+layer, fill and tie cells included, is as in 1.3.
+
+Release 1.4 delivers both revisions, **signed off**. Its figures are those
+of runs R12 (base) and E11 (ECO revision) at commit ``73d4600``: a
+clean clone with an empty build folder, built by ``make -j2`` (22 min,
+every 1.0 to 1.3 DEF byte for byte as released, and both 1.4 DEFs byte for
+byte as in the working build), and judged by ``make signoff
+SIGNOFF_FLAGS=--release`` (51 min), which gave SIGNOFF PASS under the
+release bars on both 1.4 layouts (31 checks each, among them the frozen check against the 1.3 layout
+with ``base_layers`` and release 1.3's goals), with ``signoff/pending`` empty
+(run record "R12 and E11: release 1.4"). The same target first checked
+the 1.0 to 1.3 layouts against their release hashes, and our own checks
+and the spare check passed on both 1.4 layouts. ``make handoff`` and
+``make check-handoff-1.4`` followed in the same clone (1,330 of 1,330
+lines), and ``make check-gates-1.4``, which came in with ``5591f62``, passed
+the directed run on both 1.4 netlists there. CI passed on a clean clone of
+``5591f62`` with an empty home folder in 35.7 minutes, beside a DRC run,
+which is over the 34 minutes of release 1.2. With the 1.1 function checks
+and mutants moved beside the 1.1 proofs it passed on a clean clone of
+``62238dc`` in 34.3 minutes, again beside a DRC run. Its 1.4 part runs
+both 1.4 stages beside the 1.3 proofs, proves both 1.4 netlists
+EQUIVALENT to the 1.4 RTL, and runs the spare check and the directed run
+at gate level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.4 bar
+     - Base (R12)
+     - ECO revision (E11)
+   * - Function
+     - proven equal to the patched 1.1 RTL, bench passes at gate level
+     - EQUIVALENT (our proof), sign-off's equivalence, RTL and gate-level
+       checks passed
+     - the same
+   * - Setup at slow
+     - +0.15 ns on every path in ``func``, shift as before
+     - +0.172 ns (1.3: +0.172), shift +3.61 ns
+     - +0.171 ns (1.3: +0.171), shift +3.61 ns
+   * - Changed paths, setup at slow
+     -
+     - worst +0.501 ns at ``cand_data[121]`` (1.3: +1.339 ns)
+     - worst +0.574 ns at ``cand_data[121]`` (1.3: +1.353 ns)
+   * - Hold at fast
+     - at least +0.0436 ns
+     - +0.0442 ns (1.3: +0.0442)
+     - +0.0442 ns (1.3: +0.0442)
+   * - Frozen against 1.3
+     - ports, clock tree, placement, pins, pin order, outline, base layers
+     - passed: no cell added, removed, moved or resized
+     - passed
+   * - Nets rerouted
+     - only the change's, no clock net
+     - 13 existing (8 register D nets, 4 tie nets, 1 that gave way) and 5
+       new
+     - 14 existing (8 D nets, 5 tie nets, 1 that gave way) and 5 new
+   * - Spares in use
+     - spare gates only, every unused spare tied, open and dont_touch
+     - 5 in 3 groups (``spare_g161``, ``spare_g034``, ``spare_g061``)
+     - 5 in 3 groups (``spare_g158``, ``spare_g061``, ``spare_g195``)
+   * - Exceptions
+     - no new multicycle or false path
+     - 18, as in 1.3
+     - 18, as in 1.3
+   * - Clock insertion and skew of ``clk``
+     - within 5 ps of 1.3 (own check, three corners)
+     - 2.153 / 0.355 ns at slow, 1.448 / 0.303 ns at typ, 1.036 / 0.260 ns
+       at fast, each as 1.3
+     - 2.149 / 0.351, 1.445 / 0.300, 1.034 / 0.258 ns, each as 1.3
+   * - Power on the workload
+     - within 1% of 1.3
+     - 135.09 mW (1.3: 135.09)
+     - 135.14 mW (1.3: 135.14)
+   * - Static IR drop
+     - within 1% of 1.3
+     - 0.0868% (1.04 mV; 1.3: 0.0869%)
+     - 0.0873% (1.05 mV; 1.3: 0.087%)
+   * - Wire length
+     -
+     - 10.210 m (1.3: 10.209)
+     - 10.293 m (1.3: 10.293)
+   * - Spread
+     - every cell within 150 um of a whole group
+     - **missed**: 11,165 of 143,794 cells further (1.3: 9,550), 211 whole
+       groups
+     - **missed**: 10,378 of 144,189 (1.3: 9,573), 211 whole groups
+
+Closed in this release:
+
+- The saturated-seed rule in the specification, the interface and the
+  reference model (``SATURATED_SEED``, beside ``PILEUP_ROUNDING``), with
+  the RTL patch at the output register and the change in metal alone on
+  both layouts.
+- The bench's directed run ``saturated_seed``, written from the
+  specification, covers flagged and unflagged seeds that pass and fail in
+  every slot of both words and both SRAM sets, flag bit 15 on other towers
+  of the window, flags 13 and 14 alone, and events back to back. It fails
+  on the 1.1 RTL under the 1.4 rule, and on the 1.3 netlist in the
+  four-state simulator. The random runs count the flagged seeds that pass
+  and fail the test and fail if either count is zero under the 1.4 rule.
+  Ten hand-written mutants of the changed statement are caught
+  (``scripts/check_saturation_mutants.sh``). See the verification plan,
+  section Release 1.4.
+- Both 1.4 netlists proven EQUIVALENT to the patched 1.1 RTL by our proof,
+  in CI, and the 1.3 netlist shown NOT-EQUIVALENT to it at
+  ``cand_data[121]``.
+- ``make check-spares-1.4`` checks every spare in use against the patch
+  and every unused spare as in 1.3, and fails on a used gate whose input
+  was left on its tie (test case ``spares_input_on_tie.tcl``). The spare
+  map marks each spare in use with its slot and function.
+- The stage holds the wiring of every net that the change does not touch,
+  and fails on a rerouted clock net or any rerouted net that it does not
+  name.
+- The views of both revisions, with ``make check-handoff-1.4`` and the arcs
+  compared with 1.3's (``scripts/compare_views.py --moved 1``). Only
+  clock-to-output arcs of ``cand_data`` moved by more than 1 ps, 16 arcs
+  (late and early apart) of the base slow model by at most 4.7 ps
+  (``cand_data[113]``) and 43 of the ECO slow model by at most 17.0 ps
+  (``cand_data[51]``), from the coupling of the new wires. Output slews
+  moved by no more than 1 ps and the minimum periods are those of 1.3.
+- The DRC deck's extra rules on the 1.3 ECO layout (run E10, 862 rules, no
+  marker) and on both 1.4 layouts (R13: 862 rules, no marker; E12: running
+  when this was written).
+- A review by a fresh reader (design review, section Release 1.4 review).
+
+Open, or measured only in part:
+
+- The spread target is missed, now by 11,165 and 10,378 cells, since the
+  groups in use no longer count as whole (Release 1.3 gives the cause).
+  ``make check-spares-1.4`` holds each layout to these counts.
+- The spare check takes any design net with one load as the old isolated
+  bit, since it reads the 1.4 database alone (design review, W4). The
+  proofs cover the function.
+- The spare choice weighs wire only, not slack, so the changed paths keep
+  0.50 ns and 0.57 ns where 1.3 had 1.34 ns.
+- CI takes 34.3 minutes beside a DRC run, a little over the 34 minutes
+  of release 1.2 and over the 30 aimed at.
+- Everything listed as open under Release 1.3 and earlier still holds,
+  except the rehearsal of a metal-only change among spares alone, which
+  this release replaces with a change of the design's own logic, and the
+  ECO layout's DRC with the extra rules (E10).
 
 Release 1.3
 -----------

@@ -252,6 +252,44 @@ follows the table.
      - n/a
      - 0
      - n/a
+   * - R12
+     - ``73d4600``
+     - Release 1.4 base, saturated-seed rule in spare gates on R10's
+       layout, metal only, release sign-off (DRC main rules), clean clone
+     - +0.172
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.65
+   * - E11
+     - ``73d4600``
+     - Release 1.4 ECO revision, the same stage on E9's layout, release
+       sign-off (DRC main rules), clean clone
+     - +0.171
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.65
+   * - R13
+     - ``5591f62`` (R12's layout)
+     - Release 1.4 base, DRC with the extra rules only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - E12
+     - ``5591f62`` (E11's layout)
+     - Release 1.4 ECO revision, DRC with the extra rules only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - running
+     - n/a
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's
@@ -259,7 +297,11 @@ DRC count. The picture ``final.png`` is the base layout of R4, and
 ``eco.png`` that of E2, each the flow's ``build/pnr`` picture scaled to
 800 pixels (``convert -resize 800x -colors 64``). ``spares.png`` shows the
 spare groups of R10's layout, drawn by ``flow/draw_spares.tcl`` and
-scaled the same way.
+scaled the same way. ``change_1_4.png`` shows the output strip of R12's
+layout (x 2,360 to 2,530 um, y 1,180 to 1,620 um) with the output
+registers in purple, the spares in use in green and the new nets in cyan,
+drawn by ``make pictures-1.4`` (``flow/draw_change.tcl``) and scaled to
+400 pixels.
 
 Records
 -------
@@ -274,3 +316,4 @@ Records
 * :doc:`r6_e5_release_1_1`
 * :doc:`r8_e7_release_1_2`
 * :doc:`r10_e9_release_1_3`
+* :doc:`r12_e11_release_1_4`

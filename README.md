@@ -9,11 +9,13 @@ hard block, `isolation_engine`, in IHP SG13G2 with twelve 64 x 64 SRAMs and
 about 118,000 cells, and it has a second revision by ECO that moves the
 candidate pins to the north edge.
 
-The current release is 1.3, and both of its revisions are **signed off**.
-Sign-off gave SIGNOFF PASS under the release bars in runs R10 (base) and E9
-(ECO revision) at commit `d1e4986`, with `signoff/pending` empty. What each
-release changed, how it was judged and what it left open is described in
-the release notes in [doc/](doc/).
+The current release is 1.4, which never reports a seed whose tower reached
+full scale as isolated, a change made in metal alone by spare gates of
+both routed 1.3 layouts. Both of its revisions are **signed off**.
+Sign-off gave SIGNOFF PASS under the release bars in runs R12 (base) and
+E11 (ECO revision) at commit `73d4600`, with `signoff/pending` empty.
+What each release changed, how it was judged and what it left open is
+described in the release notes in [doc/](doc/).
 
 ![Routed layout](runs/final.png)
 
@@ -21,19 +23,22 @@ The picture is the routed base layout of run R4 (commit `9cc8d9e`), with the
 SRAM pairs on the west, the ingest column with the keep-out, the six lanes
 and the output strip on the east edge.
 
-## Targets and results of release 1.3
+## Targets and results of release 1.4
 
 The bars are the specification's, with the release's own bars where they
-add to them. Runs R10 and E9 ran at commit `d1e4986`. Runs R4 (`9cc8d9e`),
-R5 and E3 (`7d4fdec`) measured the 1.0 layouts, and every later release
-passed sign-off in full with a frozen check against the layout before it.
+add to them. Runs R12 and E11 ran at commit `73d4600`, and R10 and E9
+(`d1e4986`) judged the 1.3 layouts that they start from. Runs R4
+(`9cc8d9e`), R5 and E3 (`7d4fdec`) measured the 1.0 layouts, and every
+later release passed sign-off in full with a frozen check against the
+layout before it.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow (1.08 V, 125 C) | 6.25 ns, 190 ps uncertainty, 5% OCV, and +0.15 ns on every path in `func` | +0.172 ns base, +0.171 ns ECO revision (func), +3.61 ns (shift) | R10, E9 |
-| Hold at every corner | 50 ps uncertainty, and no worse than 1.2 (+0.0437 ns) | +0.0442 ns at fast (1.32 V, -40 C), both revisions | R10, E9 |
+| Function | isolated bit 0 for a seed with flag bit 15, proven against the RTL | both netlists EQUIVALENT to the 1.4 RTL, bench passes at gate level | R12, E11 |
+| Core clock, setup at slow (1.08 V, 125 C) | 6.25 ns, 190 ps uncertainty, 5% OCV, and +0.15 ns on every path in `func` | +0.172 ns base, +0.171 ns ECO revision (func), +3.61 ns (shift); changed paths +0.501 and +0.574 ns | R12, E11 |
+| Hold at every corner | 50 ps uncertainty, and at least +0.0436 ns | +0.0442 ns at fast (1.32 V, -40 C), both revisions | R12, E11 |
 | Ring clock | 40 MHz, asynchronous | setup +11.56 ns in the ring_clk group at slow, crossings passed | R5 |
-| Clock tree insertion and skew (clk) | at most 3.0 ns, 0.6 ns | 2.153 ns, 0.355 ns base and 2.149 ns, 0.351 ns ECO revision at slow (own check) | R10, E9 |
+| Clock tree insertion and skew (clk) | at most 3.0 ns, 0.6 ns, and within 5 ps of 1.3 | 2.153 ns, 0.355 ns base and 2.149 ns, 0.351 ns ECO revision at slow, each as 1.3 at all three corners (own check) | R12, E11 |
 | Port delays, base | 2.5 ns in, 2.8 ns out, ring 10 ns | met in both modes at all corners | R5 |
 | Port delays, ECO revision | 3.4 ns in, 3.4 ns out | met in both modes at all corners, candidate outputs with 0.96 ns to spare at slow | E3 |
 | ECO changes | at most 3% of instances, clock tree frozen | 259 cells added (0.2%), none moved or resized, clock tree unchanged (frozen check) | E3 |
@@ -41,14 +46,14 @@ passed sign-off in full with a frozen check against the layout before it.
 | Cells | about 105,000 | 118,400 synthesized (LANES = 6) | R5 |
 | Die area | at most 4,610,000 um2 (outline at RTL freeze) | 4,609,660 um2 (2,530 x 1,822 um) | R5 |
 | Core reset distribution | balanced tree, at most 8 loads a buffer | 2,926 buffers in 7 levels, sink arrivals 4.46 to 5.52 ns, recovery +2.01 ns at slow | R4 |
-| Static IR drop | 2% per rail, and within 1% of 1.2 | 0.087% (1.04 mV base, 1.05 mV ECO revision) | R10, E9 |
-| Power on the workload | within 1% of 1.2 | 135.09 mW base, 135.14 mW ECO revision | R10, E9 |
+| Static IR drop | 2% per rail, and within 1% of 1.3 | 0.087% (1.04 mV base, 1.05 mV ECO revision), as 1.3 | R12, E11 |
+| Power on the workload | within 1% of 1.3 | 135.09 mW base, 135.14 mW ECO revision, as 1.3 | R12, E11 |
 | Throughput | one event per 48 cycles | 48 cycles per event | bench `workload` |
 | Median valid | 10 cycles after the last tower | 9 cycles, by the specification's timeline | bench, every run |
-| Frozen against 1.2 | ports, clock tree, placement, pins, pin order, outline | passed, 2,782 cells added and none removed, resized or moved | R10, E9 |
-| Exceptions | no new multicycle or false path | 18, as in 1.2 | R10, E9 |
-| Spare cells | inverters, buffer, NAND2, NOR2, AOI, OAI, XNOR2, mux, scan flop with reset, middle drives, 1 to 2% of instances | 214 groups of 10 cells and 3 ties, 1.90% base, 1.89% ECO revision | R10, E9 |
-| Spare spread | every cell within 150 um of a whole group | **missed**, 9,550 (base) and 9,573 (ECO revision) cells further, worst 330 um | R10, E9 |
+| Frozen against 1.3 | ports, clock tree, placement, pins, pin order, outline, base layers | passed, no cell added, removed, moved or resized; 13 and 14 existing nets rerouted, no clock net | R12, E11 |
+| Exceptions | no new multicycle or false path | 18, as in 1.3 | R12, E11 |
+| Spare cells | inverters, buffer, NAND2, NOR2, AOI, OAI, XNOR2, mux, scan flop with reset, middle drives, 1 to 2% of instances | 214 groups of 10 cells and 3 ties, 1.90% base, 1.89% ECO revision; 5 spares of 3 groups in use on each | R10, E9; R12, E11 |
+| Spare spread | every cell within 150 um of a whole group | **missed**, 11,165 (base) and 10,378 (ECO revision) cells further, worst 330 um | R12, E11 |
 
 ## Open items
 
@@ -56,10 +61,14 @@ Misses of sign-off stand in `signoff/pending`, each with its figure and
 reason. Each item below is explained in its section of the release
 notes.
 
-- The spare spread target is missed on both layouts (Release 1.3).
+- The spare spread target is missed on both layouts, by more cells since
+  three groups of each are in use (Release 1.3, Release 1.4).
+- The spare check takes any design net with one load as the old isolated
+  bit of a slot (Release 1.4).
+- CI takes 34.3 minutes beside a DRC run, over the 30 aimed at
+  (Release 1.4).
 - Sign-off's frozen `clock_tree` check counts the spare flip-flops as added
   registers, so both configurations list them under `except` (Release 1.3).
-- A metal-only change was rehearsed among spares alone (Release 1.3).
 - At the candidate outputs the flow's timer reads 0.13 to 0.15 ns less
   setup and 0.05 ns less hold than sign-off (Release 1.2).
 - The timing ECO keeps changes made on the timer's estimate of unrouted
@@ -79,31 +88,34 @@ notes.
 ## Building and judging a release
 
 `make` runs synthesis, every layout stage of the base revision and the ECO,
-and the functional ECO of release 1.1, the timing ECO of release 1.2 and
-the spare stage of release 1.3 on both. Each step is redone when the
+and the functional ECO of release 1.1, the timing ECO of release 1.2, the
+spare stage of release 1.3 and the metal-only change of release 1.4 on
+both. Each step is redone when the
 content of its inputs changes (`make -j2` runs the two revisions' ECOs side
 by side). Every earlier release still rebuilds byte for byte, and its DEFs
 can be compared with the hashes of its release runs.
 
 | Release | Build | Compare with release | Judge | Views | Check views |
 | --- | --- | --- | --- | --- | --- |
-| 1.3 | `make release-1.3` | | `make signoff-1.3` | `make handoff-1.3` (`build/r13/handoff`) | `make check-handoff-1.3`, `make check-spares` |
+| 1.4 | `make release-1.4` | | `make signoff-1.4` | `make handoff-1.4` (`build/r14/handoff`) | `make check-handoff-1.4`, `make check-spares-1.4`, `make check-gates-1.4` |
+| 1.3 | `make release-1.3` | `make check-release-1.3` (R10, E9) | `make signoff-1.3` | `make handoff-1.3` (`build/r13/handoff`) | `make check-handoff-1.3`, `make check-spares` |
 | 1.2 | `make release-1.2` | `make check-release-1.2` (R8, E7) | `make signoff-1.2` | `make handoff-1.2` (`build/r12/handoff`) | `make check-handoff-1.2` |
 | 1.1 | `make release-1.1` | `make check-release-1.1` (R6, E5) | `make signoff-1.1` | `make handoff-1.1` (`build/r11/handoff`) | `make check-handoff-1.1` |
 | 1.0 | `make final eco` | `make check-release-1.0` (R5, E3) | `make signoff-1.0` | `make handoff-1.0` (`build/handoff`) | `make check-handoff` |
 
 `make signoff` and `make handoff` judge and deliver the current release.
-`make signoff-1.3` first compares the 1.0, 1.1 and 1.2 layouts with their
-release hashes, then runs the whole sign-off of each 1.3 revision, our own
-checks on it and the spare check. `SIGNOFF_FLAGS=--release` applies the
+`make signoff-1.4` first compares the 1.0 to 1.3 layouts with their
+release hashes, then runs the whole sign-off of each 1.4 revision, our own
+checks on it, the spare check and the directed run of the 1.4 rule on
+both netlists. `SIGNOFF_FLAGS=--release` applies the
 release bars. The views are the GDS, LEF, timing models, SPEF, netlists,
 SDC and pin order of both revisions, and from 1.3 the shift models and the
 spare map.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, what CI runs on every landing (30 minutes from a clean clone of `4c5306a` with an empty home folder on this machine, beside a DRC run) |
-| `make sim`, `make sim-1.1` | The testbench's runs in Verilator on the 1.0 and the 1.1 RTL |
+| `make ci` | The test command, what CI runs on every landing (34.3 minutes from a clean clone of `62238dc` with an empty home folder on this machine, beside a DRC run) |
+| `make sim`, `make sim-1.1`, `make sim-1.4` | The testbench's runs in Verilator on the 1.0, the 1.1 and the 1.4 RTL |
 | `make report-trees` | Every net over 64 sinks with its buffers, depth and sink arrivals (`runs/r4_fanout_trees.csv`) |
 
 ## Tools
@@ -122,7 +134,7 @@ judges the design. Only its verdict SIGNOFF PASS counts as signed off.
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | One Tcl script per layout stage with `settings.tcl`, the ECO, the stages of each later release, and the hand-off views |
-| `eco/` | The RTL change of release 1.1 as a patch, and the gate modules of its functional ECO with their constraints |
+| `eco/` | The RTL changes of releases 1.1 and 1.4 as patches, and the gate modules of the 1.1 functional ECO with their constraints |
 | `scripts/` | Our own checks (floorplan, flow, slack, scan, clock tree, current density, hand-off views, spare groups), reports, and comparisons between releases |
 | `signoff/` | Sign-off configurations of both revisions, the locked limits and the open items |
 | `doc/` | Specification, interface, integration notes, design review, verification, release notes |
