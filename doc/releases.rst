@@ -128,7 +128,7 @@ Closed in this release:
   four-state simulator. The random runs count the flagged seeds that pass
   and fail the test and fail if either count is zero under the 1.4 rule.
   Ten hand-written mutants of the changed statement are caught
-  (``scripts/check_saturation_mutants.sh``). See the verification plan,
+  (``scripts/check_saturation_mutants.sh``). See the verification document,
   section Release 1.4.
 - Both 1.4 netlists proven EQUIVALENT to the patched 1.1 RTL by our proof,
   in CI, and the 1.3 netlist shown NOT-EQUIVALENT to it at

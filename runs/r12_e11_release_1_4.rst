@@ -241,12 +241,12 @@ change is under 1 mm on each layout. Power and IR drop move by less than
 
 The draw of mutants on the 1.4 RTL differs from 1.3's, because the text
 of ``candidate_output`` changed. It catches one fewer: the survivors are
-4, 25, 98, 104 and 106, which the verification plan explains for the first
+4, 25, 98, 104 and 106, which the verification document explains for the first
 bench, and 13 (``u_output.second_word`` without its reset), 31 (one term of
 the seed finder's merge stuck at 0) and 110 (``replay_valid`` stuck at 1 in
 one slot's window of lane 3), which are new. After the release runs the
 run ``contents`` gained events that catch 31, and 13 and 110 were shown
-not to reach the ports (verification plan, and
+not to reach the ports (verification document, and
 ``scripts/check_bench_mutants.sh``). No
 survivor lies in the changed statement, whose every line and branch the
 bench covers (the only uncovered points are ``register_ring.sv:67`` and
