@@ -34,8 +34,9 @@ clean clone with an empty build folder, built by ``make -j2`` (22 min,
 every 1.0 to 1.3 DEF byte for byte as released, and both 1.4 DEFs byte for
 byte as in the working build), and judged by ``make signoff
 SIGNOFF_FLAGS=--release`` (51 min), which gave SIGNOFF PASS under the
-release bars on both 1.4 layouts (31 checks each, among them the frozen check against the 1.3 layout
-with ``base_layers`` and release 1.3's goals), with ``signoff/pending`` empty
+release bars on both 1.4 layouts (31 checks each, among them the frozen
+check against the 1.3 layout with ``base_layers`` and release 1.3's
+goals), with ``signoff/pending`` empty
 (run record "R12 and E11: release 1.4"). The same target first checked
 the 1.0 to 1.3 layouts against their release hashes, and our own checks
 and the spare check passed on both 1.4 layouts. ``make handoff`` and
@@ -124,12 +125,17 @@ Closed in this release:
   specification, covers flagged and unflagged seeds that pass and fail in
   every slot of both words and both SRAM sets, flag bit 15 on other towers
   of the window, flags 13 and 14 alone, and events back to back. It fails
-  on the 1.1 RTL under the 1.4 rule, and on the 1.3 netlist in the
-  four-state simulator. The random runs count the flagged seeds that pass
+  on the 1.1 RTL under the 1.4 rule, and on the 1.3 base netlist at gate
+  level (``make check-gates-1.4`` with that netlist, a test case), and
+  passes on both 1.4 netlists there. The random runs count the flagged seeds that pass
   and fail the test and fail if either count is zero under the 1.4 rule.
   Ten hand-written mutants of the changed statement are caught
-  (``scripts/check_saturation_mutants.sh``). See the verification document,
-  section Release 1.4.
+  (``scripts/check_saturation_mutants.sh``). Sign-off's draw on the 1.4
+  RTL caught 26 of 30 and 16 of 20 mutants, and none of its survivors lies
+  in the changed statement, whose every line and branch is covered. Of
+  its three new survivors one is caught since by new events of
+  ``contents``, and two were shown not to reach the ports. See the
+  verification document, section Release 1.4.
 - Both 1.4 netlists proven EQUIVALENT to the patched 1.1 RTL by our proof,
   in CI, and the 1.3 netlist shown NOT-EQUIVALENT to it at
   ``cand_data[121]``.
