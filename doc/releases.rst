@@ -134,8 +134,9 @@ Closed in this release:
   RTL caught 26 of 30 and 16 of 20 mutants, and none of its survivors lies
   in the changed statement, whose every line and branch is covered. Of
   its three new survivors one is caught since by new events of
-  ``contents``, and two were shown not to reach the ports. See the
-  verification document, section Release 1.4.
+  ``contents``, and two were shown not to reach the ports. Sign-off's
+  function checks on the working build with that bench then caught 27 of
+  30 and 16 of 20. See the verification document, section Release 1.4.
 - Both 1.4 netlists proven EQUIVALENT to the patched 1.1 RTL by our proof,
   in CI, and the 1.3 netlist shown NOT-EQUIVALENT to it at
   ``cand_data[121]``.

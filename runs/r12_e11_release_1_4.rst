@@ -247,7 +247,9 @@ the seed finder's merge stuck at 0) and 110 (``replay_valid`` stuck at 1 in
 one slot's window of lane 3), which are new. After the release runs the
 run ``contents`` gained events that catch 31, and 13 and 110 were shown
 not to reach the ports (verification document, and
-``scripts/check_bench_mutants.sh``). No
+``scripts/check_bench_mutants.sh``). Sign-off's lock, design, bench,
+coverage and mutant checks of the 1.4 base configuration, run again on the
+working build with that bench, caught 27 of 30 and 16 of 20. No
 survivor lies in the changed statement, whose every line and branch the
 bench covers (the only uncovered points are ``register_ring.sv:67`` and
 ``reset_sync.sv:22``). The changed statement has its own mutants, all
