@@ -155,8 +155,8 @@ Closed in this release:
   (``cand_data[51]``), from the coupling of the new wires. Output slews
   moved by no more than 1 ps and the minimum periods are those of 1.3.
 - The DRC deck's extra rules on the 1.3 ECO layout (run E10, 862 rules, no
-  marker) and on both 1.4 layouts (R13: 862 rules, no marker; E12: running
-  when this was written).
+  marker) and on both 1.4 layouts (R13 and E12: 862 rules, no marker, in
+  73 and 69 minutes).
 - A review by a fresh reader (design review, section Release 1.4 review).
 
 Open, or measured only in part:

@@ -288,7 +288,7 @@ follows the table.
      - n/a
      - n/a
      - n/a
-     - running
+     - 0
      - n/a
 
 From R1 on, the figures are sign-off's: timing over both modes and three

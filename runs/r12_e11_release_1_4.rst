@@ -313,9 +313,9 @@ dates).
      - 73 min
    * - E12
      - 1.4 ECO revision (E11's)
-     - running
-     - running
-     - running
+     - 862
+     - 0
+     - 69 min
 
 What was not done
 -----------------
