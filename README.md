@@ -78,7 +78,8 @@ notes.
   (Release 1.1).
 - Sign-off's DRC does not check density, and the block has no metal fill
   (Release 1.0).
-- Seven mutants survive in sign-off's draw (Release 1.0).
+- Seven mutants survive in sign-off's draw, on the 1.4 RTL as on the 1.0
+  RTL, each argued unobservable at the ports (Release 1.0, Release 1.4).
 - Some nets over 64 sinks keep deep buffer trees (Release 1.0).
 - Power is at the typical corner without glitch power, and the IR drop is
   the block's own (Release 1.0).
