@@ -46,7 +46,8 @@ the directed run on both 1.4 netlists there. CI passed on a clean clone of
 ``5591f62`` with an empty home folder in 35.7 minutes, beside a DRC run,
 which is over the 34 minutes of release 1.2. With the 1.1 function checks
 and mutants moved beside the 1.1 proofs it passed on a clean clone of
-``62238dc`` in 34.3 minutes, again beside a DRC run. Its 1.4 part runs
+``62238dc`` in 34.3 minutes, again beside a DRC run, and on a clean clone
+of ``0e017de`` in 31.9 minutes alone on the machine. Its 1.4 part runs
 both 1.4 stages beside the 1.3 proofs, proves both 1.4 netlists
 EQUIVALENT to the 1.4 RTL, and runs the spare check and the directed run
 at gate level.
@@ -169,8 +170,8 @@ Open, or measured only in part:
   proofs cover the function.
 - The spare choice weighs wire only, not slack, so the changed paths keep
   0.50 ns and 0.57 ns where 1.3 had 1.34 ns.
-- CI takes 34.3 minutes beside a DRC run, a little over the 34 minutes
-  of release 1.2 and over the 30 aimed at.
+- CI takes 31.9 minutes alone on the machine, within the 34 minutes of
+  release 1.2 but over the 30 aimed at, and 34.3 minutes beside a DRC run.
 - Everything listed as open under Release 1.3 and earlier still holds,
   except the rehearsal of a metal-only change among spares alone, which
   this release replaces with a change of the design's own logic, and the

@@ -65,8 +65,8 @@ notes.
   three groups of each are in use (Release 1.3, Release 1.4).
 - The spare check takes any design net with one load as the old isolated
   bit of a slot (Release 1.4).
-- CI takes 34.3 minutes beside a DRC run, over the 30 aimed at
-  (Release 1.4).
+- CI takes 31.9 minutes alone on the machine, over the 30 aimed at, and
+  34.3 minutes beside a DRC run (Release 1.4).
 - Sign-off's frozen `clock_tree` check counts the spare flip-flops as added
   registers, so both configurations list them under `except` (Release 1.3).
 - At the candidate outputs the flow's timer reads 0.13 to 0.15 ns less
@@ -115,7 +115,7 @@ spare map.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, what CI runs on every landing (34.3 minutes from a clean clone of `62238dc` with an empty home folder on this machine, beside a DRC run) |
+| `make ci` | The test command, what CI runs on every landing (31.9 minutes from a clean clone of `0e017de` with an empty home folder on this machine, alone, and 34.3 minutes for `62238dc` beside a DRC run) |
 | `make sim`, `make sim-1.1`, `make sim-1.4` | The testbench's runs in Verilator on the 1.0, the 1.1 and the 1.4 RTL |
 | `make report-trees` | Every net over 64 sinks with its buffers, depth and sink arrivals (`runs/r4_fanout_trees.csv`) |
 
