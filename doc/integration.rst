@@ -224,7 +224,8 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Each is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. Each must be held low for at least 8
-``ring_clk`` periods (200 ns) with both clocks running, alone or together.
+``ring_clk`` periods (200 ns at 40 MHz) with both clocks running, alone or
+together.
 What each one clears is given in the interface specification, section
 Resets.
 

@@ -70,7 +70,8 @@ input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
      - in
      - 1
      -
-     - Ring clock, 40 MHz (25 ns), asynchronous to ``clk``.
+     - Ring clock, asynchronous to ``clk``. At most 40 MHz (25 ns). It
+       may run slower, and may stop while the ring is idle.
    * - ``ring_rst_n``
      - in
      - 1
@@ -208,7 +209,9 @@ status field first.
      - ``status``
      - Count of ring cycles in which ``ring_shift`` or ``ring_apply`` was
        high while the ring was frozen, saturating at 255. Cleared by the
-       ring reset. Not copied by the core.
+       ring reset. It shifts with the chain and counts on from the value
+       shifted into it, so the host writes zeros there. Not copied by the
+       core.
    * - 1159:8
      - ``mask``
      - Tower masks. Bit ``8 + 24r + c`` masks the tower in row ``r`` and
@@ -239,8 +242,10 @@ Apply protocol
 
 The ring and the core use a four-phase handshake of level signals. The ring
 takes an apply in the first ring cycle in which ``ring_apply`` is high while
-it is idle. It raises its request and freezes. The core sees the request,
-copies the settings in two steps that follow the events, raises its
+it is idle. It raises its request and freezes. The core sees the request
+at the third ``clk`` edge after the ``ring_clk`` edge that raises it, or
+the fourth where the two edges nearly meet. It copies the settings in two
+steps that follow the events, raises its
 acknowledge, and drops it again once the request has fallen. The ring drops
 the request when it sees the acknowledge, and becomes idle when it sees the
 acknowledge fall.
@@ -286,9 +291,10 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. The outputs of its domain are zero as soon as
-the reset pin falls, before any clock edge. Each must be held low for at least 8
-``ring_clk`` periods (200 ns) with both clocks running. This is long enough
-for the other side of the handshake to see the change and settle.
+the reset pin falls, before any clock edge. Each must be held low for at
+least 8 ``ring_clk`` periods (200 ns at 40 MHz) with both clocks running.
+This is long enough for the other side of the handshake to see the change
+and settle.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +313,7 @@ for the other side of the handshake to see the change and settle.
        withdrawn and nothing is copied. Once step 1 has been taken the core
        completes step 2 from its staging copy, so the settings stay whole.
        Events and outputs are not affected. A ring reset that falls on a
-       ring edge while shifting can leave one chain bit wrong, so the host
+       ring edge while shifting can leave chain bits wrong, so the host
        shifts the whole chain again after a ring reset. Shifts and applies
        while the ring is in reset, and at the two edges after it, are not
        counted in ``status``.

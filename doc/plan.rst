@@ -77,8 +77,8 @@ The front end sets flag bit 15 (the highest of bits 15:13) on a tower whose
 ET reached full scale. The sums around such a seed can't be trusted, so it is
 never reported as isolated, whatever ``pass`` is. Its other fields, its
 rank and its slot are as before. Flags 13 and 14, and flag 15 of any other
-tower of the window, play no part. For example, with ``m = 0``, ``E = 200`` and
-``A = 30``, shift 7 and threshold 26 give ``3840 < 5200`` and pass, as do
+tower of the window, play no part. For example, with no pileup
+(``area[h] = 0``), ``E = 200`` and ``A = 30``, shift 7 and threshold 26 give ``3840 < 5200`` and pass, as do
 shift 8 and threshold 52 (``7680 < 10400``), while shift 8 with threshold 26
 fails.
 

@@ -43,7 +43,7 @@ specification:
      - Expected
    * - One unmasked tower of ET 5
      - ``m = 44``
-   * - ``m = 0``, ``E = 200``, ``A = 30``
+   * - No pileup (``area[h] = 0``), ``E = 200``, ``A = 30``
      - shift 7 and threshold 26 pass, shift 8 and 52 pass, shift 8 and 26 fail
    * - Seven towers of ET 40 in a U
      - two seeds, in the top row of the U
@@ -56,9 +56,9 @@ specification:
        are checked in every run.
    * - ``m = 255``, area 255
      - pileup 2032 with either rule, which fits the 11-bit pileup register
-   * - ``m = 0``, ``E = 200``, ``A = 30``, shift 7 and threshold 26, with
-       flag 15 on a core and an annulus tower, and seed flags 100, 111, 011
-       and 000
+   * - No pileup (``area[h] = 0``), ``E = 200``, ``A = 30``, shift 7 and
+       threshold 26, with flag 15 on a core and an annulus tower, and seed
+       flags 100, 111, 011 and 000
      - release 1.4 rule: isolated 0, 0, 1, 1. Earlier rule: isolated in
        all four. At shift 8 a flagged seed is not isolated under either
        rule. Both rules are checked in every run.
@@ -802,8 +802,9 @@ is read only while the lane holds a pending seed, and the dispatch that sets
 that flag also loads the parity. The activation delay line and
 ``scale_ready`` are pipeline stages whose inputs are held at zero during a
 reset, and the registers they drive are reset asynchronously. The
-specification's minimum reset of 200 ns with both clocks running gives 32
-core edges, which flush the five-stage delay line. A test would need a reset
+specification's minimum reset of 8 ``ring_clk`` periods, at least 200 ns,
+with both clocks running gives at least 32 core edges, which flush the
+five-stage delay line. A test would need a reset
 shorter than the specification allows or a stopped clock.
 
 Survivors of the release 1.4 draw

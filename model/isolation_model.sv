@@ -344,7 +344,7 @@ package isolation_model_pkg;
       misses++;
     end
 
-    // E = 200, A = 30, m = 0 against shift and threshold
+    // E = 200, A = 30 and no pileup (area 0) against shift and threshold
     s = new();
     s.seed_threshold = 10'd100;
     foreach (towers[r])
