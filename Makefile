@@ -80,7 +80,7 @@ $(eval $(call layout_stage,route_repair,$(PNR_DIR)/9_route.odb,$(PNR_DIR)/10_rep
 $(eval $(call layout_stage,finish,$(PNR_DIR)/10_repair.odb flow/merge_gds.py flow/draw_layout.tcl,$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_power.v $(PNR_DIR)/final.spef $(PNR_DIR)/final.gds $(PNR_DIR)/final.png))
 
 # ECO revision on the routed base layout
-$(eval $(call layout_stage,eco,$(PNR_DIR)/final.odb constraints/func.sdc flow/merge_gds.py flow/draw_layout.tcl,$(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.v $(PNR_DIR)/eco_power.v $(PNR_DIR)/eco.spef $(PNR_DIR)/eco.gds $(PNR_DIR)/eco.png))
+$(eval $(call layout_stage,eco,$(PNR_DIR)/final.odb constraints/layout_func.sdc flow/merge_gds.py flow/draw_layout.tcl,$(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.v $(PNR_DIR)/eco_power.v $(PNR_DIR)/eco.spef $(PNR_DIR)/eco.gds $(PNR_DIR)/eco.png))
 
 # Release 1.1
 # The pileup rounding change is a patch on a copy of the RTL, so that the 1.0
@@ -122,7 +122,7 @@ $(R11_PATCH) &: $(HASH_DIR)/r11_patch
 # $(call functional_eco,LAYOUT)
 define functional_eco
 $(call stamp,r11_$(1),flow/functional_eco.tcl $(FLOW_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl \
-  constraints/func.sdc $(PNR_DIR)/$(1).odb $(R11_PATCH),$(PNR_VERSION))
+  constraints/layout_func.sdc $(PNR_DIR)/$(1).odb $(R11_PATCH),$(PNR_VERSION))
 
 $(R11_PNR_DIR)/$(1).odb $(R11_PNR_DIR)/$(1).def $(R11_PNR_DIR)/$(1).v $(R11_PNR_DIR)/$(1)_power.v \
   $(R11_PNR_DIR)/$(1).spef $(R11_PNR_DIR)/$(1).gds $(R11_PNR_DIR)/$(1).png &: $(HASH_DIR)/r11_$(1)
@@ -163,7 +163,7 @@ endef
 # $(call timing_eco,LAYOUT)
 define timing_eco
 $(call stamp,r12_$(1),flow/timing_eco.tcl $(FLOW_SETTINGS) $(EXTRACT_SETTINGS) \
-  flow/merge_gds.py flow/draw_layout.tcl constraints/func.sdc $(R11_PNR_DIR)/$(1).odb \
+  flow/merge_gds.py flow/draw_layout.tcl constraints/layout_func.sdc $(R11_PNR_DIR)/$(1).odb \
   $(R11_PNR_DIR)/parasitics/$(1)_slow.spef $(R11_PNR_DIR)/parasitics/$(1)_fast.spef,$(PNR_VERSION) $(EXTRACT_VERSION))
 
 $(R12_PNR_DIR)/$(1).odb $(R12_PNR_DIR)/$(1).def $(R12_PNR_DIR)/$(1).v $(R12_PNR_DIR)/$(1)_power.v \
@@ -194,7 +194,7 @@ R13_PNR_DIR := $(R13_DIR)/pnr
 # $(call spare_cells,LAYOUT)
 define spare_cells
 $(call stamp,r13_$(1),flow/spare_cells.tcl flow/spare_settings.tcl flow/spare_plan.py $(FLOW_SETTINGS) \
-  $(EXTRACT_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl constraints/func.sdc $(R12_PNR_DIR)/$(1).odb \
+  $(EXTRACT_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl constraints/layout_func.sdc $(R12_PNR_DIR)/$(1).odb \
   $(R12_PNR_DIR)/parasitics/$(1)_slow.spef $(R12_PNR_DIR)/parasitics/$(1)_fast.spef,$(PNR_VERSION) $(EXTRACT_VERSION))
 
 $(R13_PNR_DIR)/$(1).odb $(R13_PNR_DIR)/$(1).def $(R13_PNR_DIR)/$(1).v $(R13_PNR_DIR)/$(1)_power.v \
@@ -243,7 +243,7 @@ $(R14_SYNTH_DIR)/$(TOP).v &: $(HASH_DIR)/r14_synth
 # $(call metal_eco,LAYOUT)
 define metal_eco
 $(call stamp,r14_$(1),flow/metal_eco.tcl flow/spare_settings.tcl tools/metal_eco_hooks.tcl $(FLOW_SETTINGS) \
-  $(EXTRACT_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl constraints/func.sdc scripts/compare_routes.py \
+  $(EXTRACT_SETTINGS) flow/merge_gds.py flow/draw_layout.tcl constraints/layout_func.sdc scripts/compare_routes.py \
   $(R13_PNR_DIR)/$(1).odb $(R13_PNR_DIR)/$(1).def \
   $(R13_PNR_DIR)/parasitics/$(1)_slow.spef $(R13_PNR_DIR)/parasitics/$(1)_fast.spef,$(PNR_VERSION) $(EXTRACT_VERSION))
 
@@ -608,7 +608,8 @@ signoff-1.3: release-1.3
 
 signoff-1.4: release-1.4
 	@status=0; \
-	$(MAKE) --no-print-directory check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 || status=1; \
+	$(MAKE) --no-print-directory check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 \
+	  check-release-1.4 || status=1; \
 	$(SIGNOFF_R14_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(R14_PNR_DIR)/final.v CLOCK_DB=$(R14_PNR_DIR)/final.odb \
 	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_1_4/parasitics EM_DB=$(R14_PNR_DIR)/final.odb \
@@ -618,6 +619,28 @@ signoff-1.4: release-1.4
 	  CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1_4/parasitics EM_DB=$(R14_PNR_DIR)/eco.odb \
 	  EM_DIR=$(BUILD)/signoff/$(TOP)_eco_1_4/ir XPROP_RTL_DIR=$(R14_DIR)/rtl CHECK_DIR=$(BUILD)/checks/eco_1_4 || status=1; \
 	$(MAKE) --no-print-directory check-spares-1.4 check-gates-1.4 || status=1; \
+	exit $$status
+
+# Release 1.4 layouts
+# The DEFs of the 1.4 layouts of runs R12 and E11, as a clean build of
+# 363925f gave them. Later changes to the constraints and views leave the
+# layouts as they are, so they must come out byte for byte.
+RELEASE_1_4_DEFS := \
+  final.def:1c846c5397dd79901f4bd1cd8f87cafae13cedd6a0a4ded3e29ecf02341cc267 \
+  eco.def:008b10aa1150c65f0c8a428e93216cf8f77a4396144bbc999876cc3096c40f52
+
+.PHONY: check-release-1.4
+check-release-1.4: release-1.4
+	@status=0; \
+	for entry in $(RELEASE_1_4_DEFS); do \
+	  file=$(R14_PNR_DIR)/$${entry%%:*}; \
+	  built=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$built" = "$${entry#*:}" ]; then \
+	    echo "PASS release 1.4 $$file"; \
+	  else \
+	    echo "FAIL release 1.4 $$file: sha256 $$built"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # Release 1.3 layouts

@@ -30,8 +30,8 @@ set ring [at_mean_arrival ring_clk]
 
 # Tower and candidate budgets by revision
 # The ECO revision, with the output bus moved north, gives both 3.4 ns
-# outside the block. The revision is a variable of the session (base unless
-# set).
+# outside the block.
+# The revision is the Tcl variable revision of the session, base unless set.
 if {![info exists ::revision]} {
   set ::revision base
 }
@@ -84,11 +84,16 @@ set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # Resets
-# Both resets are asserted asynchronously and released through reset_sync,
-# so they follow neither clock. The bound of one core period replaces a
-# port budget, and there is no hold check against a clock.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Both resets are asserted asynchronously and released through the
+# two-stage synchronizer of their own clock. The release is timed as an
+# input of that clock, counted like the port budgets: rst_n rises 0 to
+# 4.25 ns after a clk edge, and ring_rst_n 0 to 10 ns after a ring_clk edge
+# (interface, section Resets). Recovery and removal at both synchronizer
+# stages then hold the edge at which the release is taken.
+set_input_delay {*}$core -max 4.25 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring -max 10.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
 
 # Request, ring to core
 # ring_req reaches clk at the first flop of u_req_sync, so the path is bounded

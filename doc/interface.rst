@@ -34,7 +34,8 @@ input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
      - 1
      -
      - Core reset, active low, asserted asynchronously, released through
-       a two-stage synchronizer.
+       a two-stage synchronizer. The release is timed against ``clk``
+       (section Resets).
    * - ``tower_data``
      - in
      - 384
@@ -77,7 +78,8 @@ input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
      - 1
      -
      - Ring reset, active low, asserted asynchronously, released through
-       a two-stage synchronizer.
+       a two-stage synchronizer. The release is timed against ``ring_clk``
+       (section Resets).
    * - ``ring_in``
      - in
      - 1
@@ -290,11 +292,19 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. The outputs of its domain are zero as soon as
-the reset pin falls, before any clock edge. Each must be held low for at
-least 8 ``ring_clk`` periods (200 ns at 40 MHz) with both clocks running.
-This is long enough for the other side of the handshake to see the change
-and settle.
+synchronizer of its own clock. The outputs of its domain are zero as soon
+as the reset pin falls, before any clock edge. Each must be held low for
+at least 8 ``ring_clk`` periods (200 ns at 40 MHz) with both clocks
+running. This is long enough for the other side of the handshake to see
+the change and settle.
+
+The release is an input of the reset's own clock. ``rst_n`` must rise 0 to
+4.25 ns after a ``clk`` edge, so at least 2 ns before the next, and
+``ring_rst_n`` 0 to 10 ns after a ``ring_clk`` edge. Like the port
+delays, these times count from the edge's mean arrival at the block's
+registers. The functional constraints hold this window at every corner,
+with recovery and removal at both synchronizer stages, and the first
+access after each reset in the table follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +330,13 @@ and settle.
    * - Both
      - As for ``rst_n``, and the ring becomes idle.
    * - First access after ``rst_n``
-     - With ``rst_n`` rising at least 1 ns before a ``clk`` edge E1, rows at
-       edges E1 and E2 are ignored, and a row with ``tower_start`` at E3 is
-       accepted.
+     - With ``rst_n`` rising 0 to 4.25 ns after a ``clk`` edge E0, rows at
+       the next edges E1 and E2 are ignored, and a row with ``tower_start``
+       at E3 is accepted.
    * - First access after ``ring_rst_n``
-     - Likewise for ``ring_clk``: ``ring_shift`` and ``ring_apply`` at the
-       first two edges are ignored, and from the third they are taken.
+     - With ``ring_rst_n`` rising 0 to 10 ns after a ``ring_clk`` edge E0,
+       ``ring_shift`` and ``ring_apply`` at the next edges E1 and E2 are
+       ignored, and from E3 they are taken.
 
 Eta bins
 --------

@@ -24,7 +24,7 @@ read_db $start_db
 
 set ::revision [expr {$layout eq "eco" ? "eco" : "base"}]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/layout_func.sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers

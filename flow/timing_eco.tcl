@@ -24,7 +24,7 @@ read_db $start_db
 
 set ::revision [expr {$layout eq "eco" ? "eco" : "base"}]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/layout_func.sdc
 set_propagated_clock [all_clocks]
 set_max_transition 0.75 [current_design]
 set_max_fanout 8 [current_design]
