@@ -324,28 +324,42 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(SIM_DIR) $(LINT_DIR) $(HASH_DIR) $(LOG_DIR)
 
 # Hand-off views of both revisions
-# GDS, netlists, the functional and shift constraints, and for each corner
-# the timing model and parasitics, each written in a session of its own,
-# then the LEF abstract and the pin order. The functional SDC takes the
-# revision as the Tcl variable revision (base unless set).
+# GDS, netlists, and for each corner the constraints of both modes, the
+# timing model and the parasitics, each model written in a session of its
+# own, then the LEF abstract and the pin order. Each revision's constraints
+# of a mode and corner are written with its budgets and with the mean clock
+# arrivals that its sign-off run took at that corner, from the effective
+# SDC of that run, so the views follow a whole sign-off run of the release.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
+SIGNOFF_CORNER_DIRS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-# $(call handoff_views,BUILD_DIR[,PARASITICS[,MODES]])
+# $(call handoff_views,BUILD_DIR,PARASITICS,MODES,SIGNOFF_BASE,SIGNOFF_ECO)
 # PARASITICS "extracted" takes each corner's parasitics as sign-off
 # extracts them, from release 1.2 on. MODES "func shift" adds the timing
 # models of the shift mode (release 1.3 on), each written after the
-# functional one of its corner, whose parasitics it reads.
+# functional one of its corner, whose parasitics it reads. SIGNOFF_BASE and
+# SIGNOFF_ECO name the sign-off runs of the two revisions under
+# $(BUILD)/signoff.
 define handoff_views
 	@mkdir -p $(LOG_DIR)
 	for revision in base eco; do \
 	  layout=$$([ $$revision = base ] && echo final || echo eco); \
+	  signoff=$(BUILD)/signoff/$$([ $$revision = base ] && echo $(4) || echo $(5))/timing; \
 	  out=$(1)/handoff/$$revision; mkdir -p $$out; \
+	  rm -f $$out/*.sdc; \
 	  cp $(1)/pnr/$$layout.gds $$out/$(TOP).gds; \
 	  cp $(1)/pnr/$$layout.v $$out/$(TOP).v; \
 	  cp $(1)/pnr/$${layout}_power.v $$out/$(TOP)_power.v; \
-	  cp constraints/func.sdc $$out/$(TOP)_func.sdc; \
-	  cp constraints/shift.sdc $$out/$(TOP)_shift.sdc; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    corner_dir=$$(echo " $(SIGNOFF_CORNER_DIRS) " | sed -e "s/.* $$corner:\([^ ]*\) .*/\1/"); \
+	    for mode in func shift; do \
+	      model=$$([ $$mode = func ] && echo timing_model || echo timing_model_shift); \
+	      flow/handoff_sdc.py --mode $$mode --revision $$revision --corner $$corner \
+	        --source constraints/$$mode.sdc --effective $$signoff/$$mode/$$corner_dir/effective.sdc \
+	        --sdc $$out/$(TOP)_$${mode}_$$corner.sdc --model-sdc $$out/$${model}_$$corner.sdc || exit 1; \
+	    done; \
+	  done; \
 	  for corner in $(HANDOFF_CORNERS) ""; do \
 	    modes="$(or $(3),func)"; [ -n "$$corner" ] || modes=func; \
 	    for mode in $$modes; do \
@@ -363,15 +377,15 @@ endef
 .PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
 handoff: handoff-1.4
 handoff-1.0: final eco
-	$(call handoff_views,$(BUILD))
+	$(call handoff_views,$(BUILD),,,$(TOP),$(TOP)_eco)
 handoff-1.1: final-1.1 eco-1.1
-	$(call handoff_views,$(R11_DIR))
+	$(call handoff_views,$(R11_DIR),,,$(TOP)_1_1,$(TOP)_eco_1_1)
 handoff-1.2: final-1.2 eco-1.2
-	$(call handoff_views,$(R12_DIR),extracted)
+	$(call handoff_views,$(R12_DIR),extracted,,$(TOP)_1_2,$(TOP)_eco_1_2)
 
 # Release 1.3 adds the models of the shift mode and the spare cell map
 handoff-1.3: final-1.3 eco-1.3
-	$(call handoff_views,$(R13_DIR),extracted,func shift)
+	$(call handoff_views,$(R13_DIR),extracted,func shift,$(TOP)_1_3,$(TOP)_eco_1_3)
 	for revision in base eco; do \
 	  BUILD=$(R13_DIR) HANDOFF_REVISION=$$revision $(PNR) flow/spare_map.tcl \
 	    > $(LOG_DIR)/handoff_r13_$${revision}_spares.log 2>&1 || \
@@ -382,7 +396,7 @@ handoff-1.3: final-1.3 eco-1.3
 # Release 1.4 keeps the views of 1.3, and its spare map marks the spares
 # in use
 handoff-1.4: final-1.4 eco-1.4
-	$(call handoff_views,$(R14_DIR),extracted,func shift)
+	$(call handoff_views,$(R14_DIR),extracted,func shift,$(TOP)_1_4,$(TOP)_eco_1_4)
 	for revision in base eco; do \
 	  BUILD=$(R14_DIR) HANDOFF_REVISION=$$revision $(PNR) flow/spare_map.tcl \
 	    > $(LOG_DIR)/handoff_r14_$${revision}_spares.log 2>&1 || \
@@ -863,6 +877,10 @@ check-gates-1.4:
 HANDOFF_REVISIONS ?= base eco
 HANDOFF_PARASITICS ?=
 HANDOFF_MODES ?= func
+# The sign-off runs of the base and ECO revisions, whose effective SDC each
+# revision's hand-off constraints must give
+HANDOFF_SIGNOFF ?= $(TOP) $(TOP)_eco
+SIGNOFF_DIR ?= $(BUILD)/signoff
 
 check-handoff:
 	@mkdir -p $(CHECK_DIR)
@@ -877,6 +895,14 @@ check-handoff:
 	      $(call check_layout,$$log,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner \
 	        HANDOFF_MODE=$$mode HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(PNR) scripts/check_handoff.tcl) || status=1; \
 	    done; \
+	    corner_dir=$$(echo " $(SIGNOFF_CORNER_DIRS) " | sed -e "s/.* $$corner:\([^ ]*\) .*/\1/"); \
+	    signoff=$$(echo $(HANDOFF_SIGNOFF) | cut -d' ' -f$$([ $$revision = base ] && echo 1 || echo 2)); \
+	    for mode in func shift; do \
+	      $(call check_layout,handoff_sdc_$${revision}_$${mode}_$$corner,HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(CHECK_DIR) \
+	        HANDOFF_REVISION=$$revision HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	        SIGNOFF_EFFECTIVE=$(SIGNOFF_DIR)/$$signoff/timing/$$mode/$$corner_dir/effective.sdc \
+	        $(PNR) scripts/check_handoff_sdc.tcl) || status=1; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
@@ -885,13 +911,17 @@ check-handoff:
 # folders, with the shift models from release 1.3
 .PHONY: check-handoff-1.1 check-handoff-1.2 check-handoff-1.3 check-handoff-1.4
 check-handoff-1.1:
-	$(MAKE) --no-print-directory check-handoff BUILD=$(R11_DIR)
+	$(MAKE) --no-print-directory check-handoff BUILD=$(R11_DIR) SIGNOFF_DIR=$(BUILD)/signoff \
+	  HANDOFF_SIGNOFF="$(TOP)_1_1 $(TOP)_eco_1_1"
 check-handoff-1.2:
-	$(MAKE) --no-print-directory check-handoff BUILD=$(R12_DIR) HANDOFF_PARASITICS=extracted
+	$(MAKE) --no-print-directory check-handoff BUILD=$(R12_DIR) SIGNOFF_DIR=$(BUILD)/signoff \
+	  HANDOFF_SIGNOFF="$(TOP)_1_2 $(TOP)_eco_1_2" HANDOFF_PARASITICS=extracted
 check-handoff-1.3:
-	$(MAKE) --no-print-directory check-handoff BUILD=$(R13_DIR) HANDOFF_PARASITICS=extracted HANDOFF_MODES="func shift"
+	$(MAKE) --no-print-directory check-handoff BUILD=$(R13_DIR) SIGNOFF_DIR=$(BUILD)/signoff \
+	  HANDOFF_SIGNOFF="$(TOP)_1_3 $(TOP)_eco_1_3" HANDOFF_PARASITICS=extracted HANDOFF_MODES="func shift"
 check-handoff-1.4:
-	$(MAKE) --no-print-directory check-handoff BUILD=$(R14_DIR) HANDOFF_PARASITICS=extracted HANDOFF_MODES="func shift"
+	$(MAKE) --no-print-directory check-handoff BUILD=$(R14_DIR) SIGNOFF_DIR=$(BUILD)/signoff \
+	  HANDOFF_SIGNOFF="$(TOP)_1_4 $(TOP)_eco_1_4" HANDOFF_PARASITICS=extracted HANDOFF_MODES="func shift"
 
 # Fanout trees
 # Every net of over 64 sinks with its buffers, depth and sink arrivals, at

@@ -12,12 +12,14 @@ delivered and the chip takes the one that matches its floorplan.
 Views
 -----
 
-``make handoff`` writes both revisions of release 1.3 under
-``build/r13/handoff/base`` and ``build/r13/handoff/eco`` (section Release
-1.3), ``make handoff-1.2`` those of release 1.2 under ``build/r12/handoff``,
-``make handoff-1.1`` those of release 1.1 under ``build/r11/handoff``
-and ``make handoff-1.0`` those of release 1.0 under ``build/handoff``. Each
-holds:
+``make handoff`` writes both revisions of release 1.4 under
+``build/r14/handoff/base`` and ``build/r14/handoff/eco`` (section Release
+1.4), and ``make handoff-1.3`` to ``make handoff-1.0`` those of the
+earlier releases under ``build/r13/handoff``, ``build/r12/handoff``,
+``build/r11/handoff`` and ``build/handoff``. A release's views are written
+after a whole sign-off run of that release (``make signoff-1.4`` and so
+on), whose constraints as sign-off held them give the clock references of
+the SDC files (below). Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -47,26 +49,36 @@ holds:
      - Extracted parasitics, with capacitance scaled by 1.12, 1.0 and 0.88.
        From release 1.2 they are extracted as sign-off extracts them, and
        before it by the router
-   * - ``isolation_engine_func.sdc``, ``isolation_engine_shift.sdc``
-     - Constraints of the two modes
+   * - ``isolation_engine_func_slow.sdc``, ``_func_typ.sdc``,
+       ``_func_fast.sdc``, ``isolation_engine_shift_slow.sdc``,
+       ``_shift_typ.sdc``, ``_shift_fast.sdc``
+     - Constraints of the two modes at each corner, with the revision's
+       budgets written in
    * - ``isolation_engine.pins``
      - The pin order: edge, position along the edge, pin, layer and centre
-   * - ``timing_model.sdc``
-     - The functional constraints without their driving cells, from which
-       the timing models are written
-   * - ``timing_model_shift.sdc``
-     - From release 1.3, the shift constraints without their driving cells
-       and with ``scan_en`` left free, from which the shift models are
-       written
+   * - ``timing_model_slow.sdc``, ``_typ.sdc``, ``_fast.sdc``
+     - The functional constraints of the corner without their driving
+       cells, from which the timing models are written
+   * - ``timing_model_shift_slow.sdc``, ``_typ.sdc``, ``_fast.sdc``
+     - From release 1.3, the shift constraints of the corner without their
+       driving cells and with ``scan_en`` left free, from which the shift
+       models are written
    * - ``isolation_engine_spares.csv``
      - From release 1.3, the spare cell map: each spare with its group, the
        group's centre, the cell, its origin and orientation, and the tie
        cell that holds each input (section Spare cells)
 
-The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-counts the port budgets from the mean clock arrival at the registers. The
-functional SDC takes its revision from the Tcl variable ``revision``
-(``base`` unless set), which selects the tower and candidate budgets.
+Each SDC file loads in a timing session that holds the views' netlist and
+the kit's Liberty alone, and needs no Tcl variable and no other file. The
+ECO revision's functional files carry its budgets of 3.4 ns. The port
+budgets count from the mean clock arrival at the registers, which differs
+by corner. Each corner's files give it as the clock pin of the register
+that the revision's sign-off run took as nearest to the mean at that
+corner (``-reference_pin``), so the files of the three corners differ in
+those two pins alone. ``make check-handoff-1.4`` loads each file so, in a
+session of its own, and compares what the session holds with the
+constraints of the revision's sign-off run at that corner: every port
+delay with its clock and reference pin, and every other statement.
 
 Timing at the boundary
 ----------------------
@@ -89,6 +101,12 @@ Timing at the boundary
    * - Scan ports in shift (25 MHz)
      - 10 ns
      - 10 ns
+   * - ``rst_n`` release, input delay against ``clk``
+     - 0 to 4.25 ns
+     - 0 to 4.25 ns
+   * - ``ring_rst_n`` release, input delay against ``ring_clk``
+     - 0 to 10 ns
+     - 0 to 10 ns
 
 Every input is captured by a flop behind its port buffer, and every output
 leaves a flop through one or more buffers, so the timing models have no
@@ -225,8 +243,12 @@ Resets
 domain. Each is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. Each must be held low for at least 8
 ``ring_clk`` periods (200 ns at 40 MHz) with both clocks running, alone or
-together.
-What each one clears is given in the interface specification, section
+together. The chip releases ``rst_n`` 0 to 4.25 ns after a ``clk`` edge
+and ``ring_rst_n`` 0 to 10 ns after a ``ring_clk`` edge, counted from the
+mean clock arrival at the block's registers like the port budgets (table
+above). The block's functional constraints time this window at the first
+and second stage of each synchronizer. What each reset clears, and the
+first access after it, is given in the interface specification, section
 Resets.
 
 Scan and test
@@ -365,8 +387,9 @@ matches its own mode:
      - ``clk`` and ``ring_clk`` both 25 MHz (40 ns) from the tester
      - ``test_mode`` at 1
 
-The shift models are written from ``timing_model_shift.sdc``, which is
-the shift constraints with one change besides the driving cells: the case
+The shift models are written from ``timing_model_shift_slow.sdc`` and
+its typ and fast twins, which are the shift constraints of the corner
+with one change besides the driving cells: the case
 analysis holds ``test_mode`` alone. With ``test_mode`` at 1 every clock
 gate is open and the resets bypass their synchronizers, so ``rst_n`` and
 ``ring_rst_n`` have setup and hold arcs like the other inputs. ``scan_en``

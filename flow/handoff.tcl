@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 set corner $::env(HANDOFF_CORNER)
-set ::revision $::env(HANDOFF_REVISION)
+set view_revision $::env(HANDOFF_REVISION)
 set mode [expr {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) ne "" ? $::env(HANDOFF_MODE) : "func"}]
 if {$mode ni {func shift}} {
   error "no such mode $mode, only func and shift"
@@ -16,8 +16,8 @@ if {$mode ni {func shift}} {
 if {$mode eq "shift" && $corner eq ""} {
   error "the shift mode has timing models only: set HANDOFF_CORNER"
 }
-set layout [dict get {base final eco eco} $::revision]
-set handoff_dir $build_dir/handoff/$::revision
+set layout [dict get {base final eco eco} $view_revision]
+set handoff_dir $build_dir/handoff/$view_revision
 file mkdir $handoff_dir
 
 # Cell and SRAM views of each corner, and the capacitance factor of its
@@ -91,36 +91,14 @@ if {$corner eq ""} {
 }
 
 # Timing model and parasitics of one corner
-# The model is written from its mode's constraints without their driving
-# cells, which would otherwise be counted into every arc.
-set model_sdc [dict get {func timing_model.sdc shift timing_model_shift.sdc} $mode]
-set sdc_in [open constraints/$mode.sdc]
-set sdc_out [open $handoff_dir/$model_sdc w]
-set held_controls 0
-foreach line [split [read $sdc_in] \n] {
-  if {[string match "set_driving_cell *" $line]} {
-    continue
-  }
-  if {$mode eq "shift" && [string match "set_case_analysis *" $line]} {
-    if {$line ne "set_case_analysis 1 \[get_ports {scan_en test_mode}\]"} {
-      error "constraints/shift.sdc: unexpected case analysis '$line'"
-    }
-    incr held_controls
-    puts $sdc_out "# The model leaves scan_en free, so that it carries the setup and hold of"
-    puts $sdc_out "# scan_en at the scan flops, against which the chip times the switch"
-    puts $sdc_out "# between shift and capture. Its arcs and minimum period then include the"
-    puts $sdc_out "# capture paths, timed at the shift clock. test_mode stays high."
-    set line "set_case_analysis 1 \[get_ports test_mode\]"
-  }
-  puts $sdc_out $line
+# The model is written from the model SDC of its mode and corner, which
+# flow/handoff_sdc.py has written from the hand-off constraints without
+# their driving cells.
+set model_sdc $handoff_dir/[dict get {func timing_model shift timing_model_shift} $mode]_$corner.sdc
+if {![file exists $model_sdc]} {
+  error "$model_sdc is missing: write the constraints of the $corner corner first"
 }
-close $sdc_in
-close $sdc_out
-if {$mode eq "shift" && $held_controls != 1} {
-  error "constraints/shift.sdc: $held_controls case analyses of scan_en and test_mode, not one"
-}
-set ::clock_tree_built 1
-read_sdc $handoff_dir/$model_sdc
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics

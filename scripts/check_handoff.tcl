@@ -31,7 +31,8 @@ set database $pnr_dir/[dict get {base final eco eco} $revision].odb
 set lef_file $views_dir/$top_module.lef
 set pin_file $views_dir/$top_module.pins
 set liberty_file $views_dir/[dict get [list func ${top_module}_$corner shift ${top_module}_shift_$corner] $mode].lib
-set model_sdc $views_dir/[dict get {func timing_model.sdc shift timing_model_shift.sdc} $mode]
+set model_sdc $views_dir/[dict get {func timing_model shift timing_model_shift} $mode]_$corner.sdc
+set view_sdc $views_dir/${top_module}_${mode}_$corner.sdc
 
 set failed 0
 proc result {ok text} {
@@ -57,7 +58,7 @@ if {$corner eq ""} {
   set needed [list $lef_file $pin_file $database]
 } else {
   set needed [list $lef_file $database $liberty_file $views_dir/${top_module}_$corner.spef $model_sdc \
-    constraints/$mode.sdc]
+    $view_sdc]
 }
 set missing [lmap path $needed {expr {[file exists $path] ? [continue] : $path}}]
 if {[llength $missing] > 0} {
@@ -651,9 +652,9 @@ result [expr {[llength $pin_faults] == 0}] "$label model pins: [expr {[llength $
   "[join $counts { and }], as the LEF's signal pins" : [faults_text $pin_faults]}]"
 
 # Model constraints
-# The model SDC must be the mode's own SDC without its driving cells, and in
-# shift with scan_en left free. The driving cells set the inputs' slew at
-# one of the compared points below.
+# The model SDC must be the hand-off SDC of its mode and corner without its
+# driving cells, and in shift with scan_en left free. The driving cells set
+# the inputs' slew at one of the compared points below.
 proc sdc_lines {path} {
   set file [open $path]
   set lines [split [read $file] \n]
@@ -662,7 +663,7 @@ proc sdc_lines {path} {
 }
 set driving_cells {}
 set expected {}
-foreach line [sdc_lines constraints/$mode.sdc] {
+foreach line [sdc_lines $view_sdc] {
   if {[string match "set_driving_cell *" $line]} {
     lappend driving_cells $line
     continue
@@ -681,11 +682,11 @@ for {set index 0} {$index < max([llength $expected], [llength $model_lines])} {i
   }
 }
 if {[llength $driving_cells] == 0} {
-  lappend sdc_faults "constraints/$mode.sdc sets no driving cell"
+  lappend sdc_faults "[file tail $view_sdc] sets no driving cell"
 }
 set freed [expr {$mode eq "shift" ? ", with scan_en left free" : ""}]
 result [expr {[llength $sdc_faults] == 0}] "$label model SDC: [expr {[llength $sdc_faults] == 0 ? \
-  "[file tail $model_sdc] is constraints/$mode.sdc without its [llength $driving_cells] set_driving_cell line$freed" : \
+  "[file tail $model_sdc] is [file tail $view_sdc] without its [llength $driving_cells] set_driving_cell line$freed" : \
   [faults_text $sdc_faults]}]"
 set loads_line [lsearch -all -inline -glob $model_lines "set_load *"]
 set derate_lines [lsearch -all -inline -glob $model_lines "set_timing_derate *"]
@@ -695,8 +696,6 @@ lassign [dict get $corner_files $corner] cell_corner sram_corner capacitance_sca
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $sram_dir/lib/${sram_cell}_$sram_corner.lib
 read_db $database
-set ::revision $revision
-set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 set view_spef $views_dir/${top_module}_$corner.spef
@@ -757,8 +756,8 @@ set tolerance 0.010
 # check's margin, less the capture clock's delay from its own port, and for
 # hold (and removal) the clock's delay plus the margin, less the data delay.
 # Both delays are taken from the port, so the port's budget and its driving
-# cell stay out. This is what the model holds, including for a reset whose
-# bound ignores the clock latency in the SDC.
+# cell stay out. This is what the model holds, for the resets' recovery and
+# removal too.
 set inputs [lmap pin $model_pins {expr {[dict get $directions $pin] eq "input" ? $pin : [continue]}}]
 set outputs [lmap pin $model_pins {expr {[dict get $directions $pin] eq "output" ? $pin : [continue]}}]
 set clocks [lmap clock [all_clocks] {get_name $clock}]

@@ -24,7 +24,7 @@ proc write_text {path text} {
 }
 
 # Unchanged views
-foreach name [list $top.pins timing_model.sdc ${top}_slow.spef ${top}_typ.spef ${top}_fast.spef \
+foreach name [list $top.pins $top.v {*}[lmap path [glob -directory $views_dir *.sdc] {file tail $path}] ${top}_slow.spef ${top}_typ.spef ${top}_fast.spef \
     ${top}_typ.lib ${top}_fast.lib] {
   file delete [file join $out_dir $name]
   file link -symbolic [file join $out_dir $name] [file normalize [file join $views_dir $name]]

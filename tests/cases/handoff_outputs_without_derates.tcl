@@ -9,7 +9,7 @@ set top isolation_engine
 file mkdir $out_dir
 
 # Unchanged views
-foreach name [list $top.lef $top.pins timing_model.sdc ${top}_slow.spef ${top}_typ.spef ${top}_fast.spef] {
+foreach name [list $top.lef $top.pins $top.v {*}[lmap path [glob -directory $views_dir *.sdc] {file tail $path}] ${top}_slow.spef ${top}_typ.spef ${top}_fast.spef] {
   file delete [file join $out_dir $name]
   file link -symbolic [file join $out_dir $name] [file normalize [file join $views_dir $name]]
 }
