@@ -59,8 +59,8 @@ isolation_engine_1_4,bench_cycles_per_event,48
 isolation_engine_1_4,cell_area_um2,2.64813e+06
 isolation_engine_1_4,core_area_um2,4.25909e+06
 isolation_engine_1_4,die_area_um2,4.60966e+06
-isolation_engine_1_4,excepted_endpoints,9720
-isolation_engine_1_4,exceptions,18
+isolation_engine_1_4,excepted_endpoints,9708
+isolation_engine_1_4,exceptions,16
 isolation_engine_1_4,hold_slack_ns,0.044218
 isolation_engine_1_4,max_delays_ns,6.25
 isolation_engine_1_4,period_ns,6.25
@@ -129,8 +129,8 @@ isolation_engine_eco_1_4,bench_cycles_per_event,48
 isolation_engine_eco_1_4,cell_area_um2,2.6523e+06
 isolation_engine_eco_1_4,core_area_um2,4.25909e+06
 isolation_engine_eco_1_4,die_area_um2,4.60966e+06
-isolation_engine_eco_1_4,excepted_endpoints,9720
-isolation_engine_eco_1_4,exceptions,18
+isolation_engine_eco_1_4,excepted_endpoints,9708
+isolation_engine_eco_1_4,exceptions,16
 isolation_engine_eco_1_4,hold_slack_ns,0.044161
 isolation_engine_eco_1_4,max_delays_ns,6.25
 isolation_engine_eco_1_4,period_ns,6.25
