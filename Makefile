@@ -334,18 +334,18 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 SIGNOFF_CORNER_DIRS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-# $(call handoff_views,BUILD_DIR,PARASITICS,MODES,SIGNOFF_BASE,SIGNOFF_ECO)
+# $(call handoff_views,BUILD_DIR,PARASITICS,MODES,SIGNOFF_BASE,SIGNOFF_ECO,FUNC_SDC)
 # PARASITICS "extracted" takes each corner's parasitics as sign-off
 # extracts them, from release 1.2 on. MODES "func shift" adds the timing
 # models of the shift mode (release 1.3 on), each written after the
 # functional one of its corner, whose parasitics it reads. SIGNOFF_BASE and
 # SIGNOFF_ECO name the sign-off runs of the two revisions under
-# $(BUILD)/signoff.
+# $(BUILD)/signoff, and FUNC_SDC the functional constraints that they read.
 define handoff_views
 	@mkdir -p $(LOG_DIR)
 	for revision in base eco; do \
 	  layout=$$([ $$revision = base ] && echo final || echo eco); \
-	  signoff=$(BUILD)/signoff/$$([ $$revision = base ] && echo $(4) || echo $(5))/timing; \
+	  signoff=$(BUILD)/signoff/$$([ $$revision = base ] && echo $(4) || echo $(5)); \
 	  out=$(1)/handoff/$$revision; mkdir -p $$out; \
 	  rm -f $$out/*.sdc; \
 	  cp $(1)/pnr/$$layout.gds $$out/$(TOP).gds; \
@@ -355,8 +355,10 @@ define handoff_views
 	    corner_dir=$$(echo " $(SIGNOFF_CORNER_DIRS) " | sed -e "s/.* $$corner:\([^ ]*\) .*/\1/"); \
 	    for mode in func shift; do \
 	      model=$$([ $$mode = func ] && echo timing_model || echo timing_model_shift); \
+	      source=$$([ $$mode = func ] && echo $(6) || echo constraints/shift.sdc); \
 	      flow/handoff_sdc.py --mode $$mode --revision $$revision --corner $$corner \
-	        --source constraints/$$mode.sdc --effective $$signoff/$$mode/$$corner_dir/effective.sdc \
+	        --source $$source --effective $$signoff/timing/$$mode/$$corner_dir/effective.sdc \
+	        --report $$signoff/report.json --def $(1)/pnr/$$layout.def \
 	        --sdc $$out/$(TOP)_$${mode}_$$corner.sdc --model-sdc $$out/$${model}_$$corner.sdc || exit 1; \
 	    done; \
 	  done; \
@@ -377,15 +379,15 @@ endef
 .PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
 handoff: handoff-1.4
 handoff-1.0: final eco
-	$(call handoff_views,$(BUILD),,,$(TOP),$(TOP)_eco)
+	$(call handoff_views,$(BUILD),,,$(TOP),$(TOP)_eco,constraints/layout_func.sdc)
 handoff-1.1: final-1.1 eco-1.1
-	$(call handoff_views,$(R11_DIR),,,$(TOP)_1_1,$(TOP)_eco_1_1)
+	$(call handoff_views,$(R11_DIR),,,$(TOP)_1_1,$(TOP)_eco_1_1,constraints/layout_func.sdc)
 handoff-1.2: final-1.2 eco-1.2
-	$(call handoff_views,$(R12_DIR),extracted,,$(TOP)_1_2,$(TOP)_eco_1_2)
+	$(call handoff_views,$(R12_DIR),extracted,,$(TOP)_1_2,$(TOP)_eco_1_2,constraints/layout_func.sdc)
 
 # Release 1.3 adds the models of the shift mode and the spare cell map
 handoff-1.3: final-1.3 eco-1.3
-	$(call handoff_views,$(R13_DIR),extracted,func shift,$(TOP)_1_3,$(TOP)_eco_1_3)
+	$(call handoff_views,$(R13_DIR),extracted,func shift,$(TOP)_1_3,$(TOP)_eco_1_3,constraints/layout_func.sdc)
 	for revision in base eco; do \
 	  BUILD=$(R13_DIR) HANDOFF_REVISION=$$revision $(PNR) flow/spare_map.tcl \
 	    > $(LOG_DIR)/handoff_r13_$${revision}_spares.log 2>&1 || \
@@ -396,7 +398,7 @@ handoff-1.3: final-1.3 eco-1.3
 # Release 1.4 keeps the views of 1.3, and its spare map marks the spares
 # in use
 handoff-1.4: final-1.4 eco-1.4
-	$(call handoff_views,$(R14_DIR),extracted,func shift,$(TOP)_1_4,$(TOP)_eco_1_4)
+	$(call handoff_views,$(R14_DIR),extracted,func shift,$(TOP)_1_4,$(TOP)_eco_1_4,constraints/func.sdc)
 	for revision in base eco; do \
 	  BUILD=$(R14_DIR) HANDOFF_REVISION=$$revision $(PNR) flow/spare_map.tcl \
 	    > $(LOG_DIR)/handoff_r14_$${revision}_spares.log 2>&1 || \
@@ -409,7 +411,9 @@ handoff-1.4: final-1.4 eco-1.4
 # through detailed routing, sign-off's early checks on the placed design, our
 # own floorplan, flow, slack and router checks, equivalence of the routed
 # netlist with the RTL, and the scan and four-state simulations. The
-# function checks read no layout, so they run beside the flow.
+# function checks read no layout, so they run beside the flow. The early
+# checks judge the current functional constraints of both revisions on the
+# placed base layout.
 SIGNOFF_RUN := signoff run signoff/$(TOP).toml
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
@@ -422,7 +426,15 @@ ci:
 	wait $$function || status=1; \
 	cat $(LOG_DIR)/ci_function.log; \
 	exit $$status
-	$(SIGNOFF_RUN) --early $(PNR_DIR)/6_place.def --out $(BUILD)/signoff/ci_early
+	@signoff run signoff/$(TOP)_1_4.toml --early $(PNR_DIR)/6_place.def --out $(BUILD)/signoff/ci_early \
+	  > $(LOG_DIR)/ci_early.log 2>&1 & base=$$!; \
+	signoff run signoff/$(TOP)_eco_1_4.toml --early $(PNR_DIR)/6_place.def --out $(BUILD)/signoff/ci_early_eco \
+	  > $(LOG_DIR)/ci_early_eco.log 2>&1 & eco=$$!; \
+	status=0; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(LOG_DIR)/ci_early.log $(LOG_DIR)/ci_early_eco.log; \
+	exit $$status
 	$(PNR) scripts/check_floorplan.tcl
 	CHECK_DB=$(PNR_DIR)/final.odb $(PNR) scripts/check_floorplan.tcl
 	CHECK_DB=$(PNR_DIR)/eco.odb CHECK_REVISION=eco $(PNR) scripts/check_floorplan.tcl
@@ -766,8 +778,10 @@ check_run = $(2) 2>&1 | tee $(CHECK_DIR)/$(1).log && grep -q ' 0 failed$$' $(CHE
 # A layout check run, whose log keeps the tool's messages
 # $(call check_layout,LOG,COMMAND)
 check_layout = { $(2) > $(CHECK_DIR)/$(1).log 2>&1 && run=0 || run=$$?; \
-  grep -E '^(PASS|FAIL|MISS|note:)' $(CHECK_DIR)/$(1).log || echo "FAIL $(1): no result, see $(CHECK_DIR)/$(1).log"; \
-  [ $$run -eq 0 ] && ! grep -q '^FAIL' $(CHECK_DIR)/$(1).log; }
+  grep -E '^(PASS|FAIL|MISS|note:)' $(CHECK_DIR)/$(1).log || true; \
+  grep -q -E '^(PASS|FAIL|MISS)' $(CHECK_DIR)/$(1).log && found=1 || \
+    { found=0; echo "FAIL $(1): no result, see $(CHECK_DIR)/$(1).log"; }; \
+  [ $$run -eq 0 ] && [ $$found -eq 1 ] && ! grep -q '^FAIL' $(CHECK_DIR)/$(1).log; }
 
 checks:
 	@status=0; \
@@ -896,6 +910,7 @@ check-handoff:
 	        HANDOFF_MODE=$$mode HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(PNR) scripts/check_handoff.tcl) || status=1; \
 	    done; \
 	    corner_dir=$$(echo " $(SIGNOFF_CORNER_DIRS) " | sed -e "s/.* $$corner:\([^ ]*\) .*/\1/"); \
+	    [ $$(echo $(HANDOFF_SIGNOFF) | wc -w) -eq 2 ] || { echo "FAIL HANDOFF_SIGNOFF names $(HANDOFF_SIGNOFF), not two runs"; exit 1; }; \
 	    signoff=$$(echo $(HANDOFF_SIGNOFF) | cut -d' ' -f$$([ $$revision = base ] && echo 1 || echo 2)); \
 	    for mode in func shift; do \
 	      $(call check_layout,handoff_sdc_$${revision}_$${mode}_$$corner,HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(CHECK_DIR) \

@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Port budgets, from the mean clock arrival at the port registers
+# Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]

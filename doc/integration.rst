@@ -75,7 +75,11 @@ budgets count from the mean clock arrival at the registers, which differs
 by corner. Each corner's files give it as the clock pin of the register
 that the revision's sign-off run took as nearest to the mean at that
 corner (``-reference_pin``), so the files of the three corners differ in
-those two pins alone. ``make check-handoff-1.4`` loads each file so, in a
+those two pins and their title line alone. A chip session with several
+corners loads each corner's file into the scene of that corner. The files
+name the block's own register pins and hold Tcl (``set``, ``for``), so
+they go with the netlist and the SPEF, not with the timing models. They
+were loaded and compared in an OpenSTA-based timer only. ``make check-handoff-1.4`` loads each file so, in a
 session of its own, and compares what the session holds with the
 constraints of the revision's sign-off run at that corner: every port
 delay with its clock and reference pin, and every other statement.
@@ -104,25 +108,27 @@ Timing at the boundary
    * - ``rst_n`` release, input delay against ``clk``
      - 0 to 4.25 ns
      - 0 to 4.25 ns
-   * - ``ring_rst_n`` release, input delay against ``ring_clk``
+   * - ``ring_rst_n`` release, input delay against ``ring_clk`` at 40 MHz
      - 0 to 10 ns
      - 0 to 10 ns
 
 Every input is captured by a flop behind its port buffer, and every output
 leaves a flop through one or more buffers, so the timing models have no
 combinational arc from input to output. Port delays count from the mean
-clock arrival at the port registers, not from the clock pin. The chip's
-clock tree must therefore reach the block's ``clk`` and ``ring_clk`` pins
-early by that mean latency, which the table gives for the base layout
-(whole sign-off run R4). The ECO revision keeps the same tree.
+clock arrival at the block's registers, not from the clock pin. The
+chip's clock tree must therefore reach the block's ``clk`` and
+``ring_clk`` pins early by that mean latency, which the table gives for
+the base layout (whole sign-off run R4). The ECO revision keeps the same
+tree. The reference pins of the SDC files have these arrivals to within 1
+ps on both delivered layouts (runs R14 and E13).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``, mean at port registers
+     - ``clk``, mean at the registers
      - ``clk``, all registers
-     - ``ring_clk``, mean at port registers
+     - ``ring_clk``, mean at the registers
    * - slow (1.08 V, 125 C)
      - 1.899 ns
      - 1.797 to 2.148 ns
@@ -243,13 +249,10 @@ Resets
 domain. Each is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. Each must be held low for at least 8
 ``ring_clk`` periods (200 ns at 40 MHz) with both clocks running, alone or
-together. The chip releases ``rst_n`` 0 to 4.25 ns after a ``clk`` edge
-and ``ring_rst_n`` 0 to 10 ns after a ``ring_clk`` edge, counted from the
-mean clock arrival at the block's registers like the port budgets (table
-above). The block's functional constraints time this window at the first
-and second stage of each synchronizer. What each reset clears, and the
-first access after it, is given in the interface specification, section
-Resets.
+together. The chip releases each reset inside the window of the
+interface specification, section Resets, which gives it as an input delay
+(table above). What each reset clears, and the first access after it, is
+given there too.
 
 Scan and test
 -------------
@@ -354,7 +357,7 @@ period no longer flags ``clk``.
 The models are those of the functional mode. They hold ``scan_en`` and
 ``test_mode`` at 0 and have no arcs on the scan ports, so the chip's timing
 of scan shift has no view of the block: the block's own shift timing is
-signed off with ``isolation_engine_shift.sdc`` (10 ns budgets at 25 MHz).
+signed off with the shift constraints (10 ns budgets at 25 MHz).
 
 Release 1.3
 -----------

@@ -12,8 +12,9 @@ fixed by the RTL and the testbench checks them exactly.
 Ports
 -----
 
-Port delays count from the mean clock arrival at the port registers. Every
-input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+Port delays count from the mean clock arrival at the block's registers
+(every register of the clock, SRAMs and clock gates aside). Every input is
+driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +299,16 @@ at least 8 ``ring_clk`` periods (200 ns at 40 MHz) with both clocks
 running. This is long enough for the other side of the handshake to see
 the change and settle.
 
-The release is an input of the reset's own clock. ``rst_n`` must rise 0 to
-4.25 ns after a ``clk`` edge, so at least 2 ns before the next, and
-``ring_rst_n`` 0 to 10 ns after a ``ring_clk`` edge. Like the port
-delays, these times count from the edge's mean arrival at the block's
-registers. The functional constraints hold this window at every corner,
-with recovery and removal at both synchronizer stages, and the first
-access after each reset in the table follows from it.
+The release is an input of the reset's own clock. ``rst_n`` must rise no
+earlier than a ``clk`` edge and at least 2 ns before the next one (0 to
+4.25 ns after the edge). ``ring_rst_n`` must rise no earlier than a
+``ring_clk`` edge and at least 15 ns before the next one (0 to 10 ns
+after the edge at 40 MHz). Like the port delays, these times count from
+the edge's mean arrival at the block's registers. The functional
+constraints hold this window at every corner, with recovery and removal
+at both synchronizer stages, and the first access after each reset in the
+table follows from it. Both clocks must run during either reset, so a
+stopped ``ring_clk`` is started before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +334,13 @@ access after each reset in the table follows from it.
    * - Both
      - As for ``rst_n``, and the ring becomes idle.
    * - First access after ``rst_n``
-     - With ``rst_n`` rising 0 to 4.25 ns after a ``clk`` edge E0, rows at
-       the next edges E1 and E2 are ignored, and a row with ``tower_start``
-       at E3 is accepted.
+     - With ``rst_n`` rising inside the window after a ``clk`` edge E0, rows
+       at the next edges E1 and E2 are ignored, and a row with
+       ``tower_start`` at E3 is accepted.
    * - First access after ``ring_rst_n``
-     - With ``ring_rst_n`` rising 0 to 10 ns after a ``ring_clk`` edge E0,
-       ``ring_shift`` and ``ring_apply`` at the next edges E1 and E2 are
-       ignored, and from E3 they are taken.
+     - With ``ring_rst_n`` rising inside the window after a ``ring_clk``
+       edge E0, ``ring_shift`` and ``ring_apply`` at the next edges E1 and
+       E2 are ignored, and from E3 they are taken.
 
 Eta bins
 --------

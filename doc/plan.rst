@@ -413,8 +413,8 @@ about 2.9 mm away along the routes, so the trunk is routed on Metal4 and
 Metal5 with double width and spacing and the clock gates sit near their
 leaves. The target is an insertion delay of at most 3.0 ns and a skew of at
 most 0.6 ns at every corner. Port delays count from the mean clock arrival
-at the port registers, so the tower input flops and the output flops must
-sit within 300 ps of that mean. Each SRAM and its capture flops hang under
+at the block's registers, so the tower input flops and the output flops
+must sit within 300 ps of that mean. Each SRAM and its capture flops hang under
 one branch, with the SRAM clock pin ahead of the capture flops, because the
 read access of 5.2 ns at the slow corner leaves little of the 6.25 ns cycle.
 The lead is about 1 ns (0.86 to 1.12 ns in run R1) rather than the 0.3 ns

@@ -7,15 +7,18 @@ written in, and each at_mean_arrival, which needs sign-off's helper, is
 replaced by the register clock pin that sign-off's timing of this revision
 took as the clock's mean arrival at this corner. That pin is read from the
 constraints as sign-off's timing held them (its effective.sdc of the mode
-and corner). The model SDC, from which the timing model is written, is the
-copy without its set_driving_cell lines, and in shift with scan_en left
-free.
+and corner), and only from a whole sign-off run whose report names this
+source SDC and this layout's DEF with their present contents. The model
+SDC, from which the timing model is written, is the copy without its
+set_driving_cell lines, and in shift with scan_en left free.
 
 Every rewrite must match the source exactly as often as expected, so a
 changed source stops this step instead of giving a wrong copy.
 """
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import sys
@@ -37,6 +40,28 @@ SHIFT_HELD = "set_case_analysis 1 [get_ports {scan_en test_mode}]"
 
 def fail(text):
     sys.exit(f"handoff_sdc: {text}")
+
+
+def sha256(path):
+    with open(path, "rb") as file:
+        return hashlib.sha256(file.read()).hexdigest()
+
+
+def check_run(report, source, layout):
+    """The sign-off run must be whole and must have judged these files as they are."""
+    if not os.path.exists(report):
+        fail(f"{report} is missing: run this revision's whole sign-off first")
+    with open(report) as file:
+        run = json.load(file)
+    if run.get("verdict") not in ("PASS", "OPEN"):
+        fail(f"{report}: verdict {run.get('verdict')}, not a whole sign-off run that passed or is open")
+    inputs = run.get("inputs", {})
+    for path in (source, layout):
+        named = [key for key in inputs if os.path.normpath(key) == os.path.normpath(path)]
+        if not named:
+            fail(f"{report}: the run did not read {path}")
+        if inputs[named[0]] != sha256(path):
+            fail(f"{report}: {path} has changed since the run read it")
 
 
 def references(effective):
@@ -94,7 +119,8 @@ def rewrite(text, mode, revision, corner, source, effective):
     head = (f"# Hand-off constraints of the isolation engine, {mode} mode, {revision} revision,\n"
             f"# at the {CORNER_NAMES[corner]} corner. Written by flow/handoff_sdc.py from\n"
             f"# {source}, with this revision's budgets and this corner's mean clock\n"
-            f"# arrivals written in, so that it needs no other file.\n")
+            f"# arrivals written in, so that it needs no other file.\n"
+            f"set_units -time ns -capacitance pF\n")
     first, rest = text.split("\n", 1)
     if not first.startswith("# Isolation engine, "):
         fail(f"{source}: the first line is not the file's title")
@@ -129,19 +155,23 @@ def main():
     parser.add_argument("--corner", choices=list(CORNER_NAMES), required=True)
     parser.add_argument("--source", required=True, help="the mode's SDC")
     parser.add_argument("--effective", required=True, help="sign-off's effective SDC of the mode and corner")
+    parser.add_argument("--report", required=True, help="report.json of the same sign-off run")
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF")
     parser.add_argument("--sdc", required=True, help="hand-off copy to write")
     parser.add_argument("--model-sdc", required=True, help="model constraints to write")
     args = parser.parse_args()
 
+    check_run(args.report, args.source, args.def_file)
     if not os.path.exists(args.effective):
         fail(f"{args.effective} is missing: run this revision's whole sign-off first")
     with open(args.source) as file:
         text = file.read()
     copy = rewrite(text, args.mode, args.revision, args.corner, args.source, args.effective)
+    model_copy = model(copy, args.mode)
     with open(args.sdc, "w") as file:
         file.write(copy)
     with open(args.model_sdc, "w") as file:
-        file.write(model(copy, args.mode))
+        file.write(model_copy)
     print(f"{args.sdc}: {args.revision} revision, {args.mode} mode, {args.corner} corner")
 
 

@@ -10,18 +10,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; test_mode only opens the clock gates and bypasses the reset synchronizers for scan, and is held at 0 in functional mode"
 
-# Reset release windows, from the mean clock arrival at the registers like
-# the port budgets (interface, section Resets)
-[[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.0, 4.25]
-
-[[timing.port]]
-name = ["ring_rst_n"]
-modes = ["func"]
-input_ns = [0.0, 10.0]
-
 [power]
 mode = "func"
 workload = "test=workload,seed=1"

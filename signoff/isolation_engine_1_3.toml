@@ -16,9 +16,11 @@ def = "$layouts/$layout.def"
 gds = "$layouts/$layout.gds"
 
 # Modes
+# The release was signed off with the functional constraints as its layout
+# was made, before the reset window.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/layout_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -24,6 +24,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Reset release windows, from the mean clock arrival at the registers
+# like the port budgets (interface, section Resets)
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
 # Frozen since release 1.3
 # Only metal and via layers may change: spare gates take the new logic
 # where they stand.

@@ -16,11 +16,13 @@ def = "$layouts/$layout.def"
 gds = "$layouts/$layout.gds"
 
 # Modes
+# The release was signed off with the functional constraints as its layout
+# was made, before the reset window.
 # The functional constraints take the revision's budgets: 3.4 ns for the
 # tower inputs and the candidate outputs.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/layout_func.sdc"]
 vars = { revision = "eco" }
 
 [[mode]]
