@@ -687,3 +687,132 @@ slack, or crosstalk. It did not run the stage again, so repeatability rests
 on reading its code. No report with router violations was at hand to check
 how the stage reads net names from it. The hand-off views of release 1.4
 were not checked.
+
+Reset window and views review
+-----------------------------
+
+The reset window and the views' constraints of release 1.4 were reviewed by
+a reader who had no part in them, as an integration engineer who must
+accept the hand-off. The review read the RTL of the resets, the
+constraints, the views' writer and check, the Makefile recipes and the
+documents, and ran no timer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - V1
+     - The frame of the budgets and the window was given as the port
+       registers' mean in some places, while sign-off's helper takes the
+       mean of all registers.
+     - high
+     - One wording (the mean arrival at the block's registers) in the
+       interface, the specification, the integration notes and the SDC
+       comments, and the reference pins' arrivals beside the latency table.
+     - fixed
+   * - V2
+     - "The outputs are zero as soon as the reset pin falls" leaves out the
+       reset tree.
+     - medium
+     - The interface says the outputs clear once the reset has passed the
+       tree. The delay itself is not timed.
+     - open
+   * - V3
+     - The ring window as "0 to 10 ns after an edge" hides what a slower
+       ``ring_clk`` allows, the bench releases ``ring_rst_n`` at 12.5 ns,
+       and no run has a slower ring clock.
+     - medium
+     - Both windows are given as "no earlier than an edge and at least 2 ns
+       (15 ns) before the next".
+     - wording fixed, bench open
+   * - V4
+     - Nothing said whether ``ring_clk`` may be stopped during a reset.
+     - low
+     - Both clocks must run during either reset.
+     - fixed
+   * - V5
+     - No bar held the ECO revision's 3.4 ns budgets.
+     - high
+     - ``[[timing.port]]`` bars in the ECO 1.4 configuration, and the view
+       check compares each file's budgets with the specification's.
+     - fixed
+   * - V6
+     - The writer and the check read the same effective SDC, so a stale or
+       partial sign-off run passed both.
+     - high
+     - The writer needs the report of a whole run that read this source
+       SDC and this DEF with their present contents.
+     - fixed
+   * - V7
+     - A file that set other time units passed the check.
+     - medium
+     - The check writes in ns and fF, and the copies state their units.
+     - fixed
+   * - V8
+     - The check's session held the flow's globals, and only ``source`` was
+       guarded.
+     - medium
+     - Variables in a namespace, ``source`` and ``open`` guarded.
+     - fixed
+   * - V9
+     - The files are known to load only in an OpenSTA-based timer, and name
+       inner pins.
+     - medium
+     - The integration notes say so, and that they go with the netlist.
+     - open
+   * - V10
+     - ``check_layout`` passed a check that printed no result, and a
+       one-word ``HANDOFF_SIGNOFF`` compared the ECO views with the base run.
+     - medium
+     - Both fail now.
+     - fixed
+   * - V11
+     - Releases 1.0 to 1.3 were judged and handed off with the new
+       constraints.
+     - medium
+     - Their configurations and views read ``constraints/layout_func.sdc``.
+     - fixed
+   * - V12
+     - Old file names and the old reset bound were still stated as current.
+     - medium
+     - Mended in the integration notes and release notes.
+       ``constraints/flow.sdc`` keeps its comment, since an edit reruns
+       synthesis and every layout stage, and
+       ``scripts/correlate_timing.tcl`` keeps its old view mode.
+     - partly open
+   * - V13
+     - The header of ``constraints/layout_func.sdc`` compares it with
+       ``constraints/func.sdc`` and will go stale.
+     - low
+     - Kept, since an edit reruns every ECO stage.
+     - open
+   * - V14
+     - Figures stood in the documents ahead of their runs.
+     - medium
+     - The documents were filled from runs R14 and E13.
+     - fixed
+   * - V15
+     - The window was stated in three places.
+     - low
+     - The integration notes point to the interface.
+     - fixed
+   * - V16
+     - Per-corner files need one scene a corner at the chip.
+     - low
+     - Said in the integration notes.
+     - fixed
+   * - V17
+     - The test case overwrote the check's own logs.
+     - low
+     - Its command writes to its own folder.
+     - fixed
+   * - V18
+     - The writer could leave an SDC without its model SDC.
+     - low
+     - Both are written after both are made.
+     - fixed

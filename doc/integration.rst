@@ -78,11 +78,14 @@ corner (``-reference_pin``), so the files of the three corners differ in
 those two pins and their title line alone. A chip session with several
 corners loads each corner's file into the scene of that corner. The files
 name the block's own register pins and hold Tcl (``set``, ``for``), so
-they go with the netlist and the SPEF, not with the timing models. They
-were loaded and compared in an OpenSTA-based timer only. ``make check-handoff-1.4`` loads each file so, in a
-session of its own, and compares what the session holds with the
-constraints of the revision's sign-off run at that corner: every port
-delay with its clock and reference pin, and every other statement.
+they go with the netlist and the SPEF, not with the timing models.
+
+``make check-handoff-1.4`` loads each file so, in a session of its own,
+and compares what the session holds with the constraints of the
+revision's sign-off run at that corner, every port delay with its clock
+and reference pin and every other statement, and the budgets with the
+table below. The files were loaded and compared in an OpenSTA-based timer
+only.
 
 Timing at the boundary
 ----------------------
@@ -143,8 +146,9 @@ ps on both delivered layouts (runs R14 and E13).
      - 0.514 ns
 
 The twelve SRAM clock pins are reached earlier than their capture
-registers on purpose (0.78 to 1.07 ns at slow), to meet the SRAMs' input
-hold. The chip sees no SRAM pin, so this needs nothing at the top.
+registers on purpose, to meet the SRAMs' input hold. On both delivered
+layouts they lead by 0.85 to 1.29 ns at slow and 0.33 to 0.63 ns at fast
+(own check, runs R14 and E13). The chip sees no SRAM pin, so this needs nothing at the top.
 
 From release 1.2 the models carry the block's 5% on-chip variation on every
 input and output arc: setup and hold at the inputs, and the late and early

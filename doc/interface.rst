@@ -293,11 +293,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. The outputs of its domain are zero as soon
-as the reset pin falls, before any clock edge. Each must be held low for
-at least 8 ``ring_clk`` periods (200 ns at 40 MHz) with both clocks
-running. This is long enough for the other side of the handshake to see
-the change and settle.
+synchronizer of its own clock. When the reset pin falls, the outputs of
+its domain are cleared without a clock edge, once the reset has passed
+the domain's reset tree. Each must be held low for at least 8
+``ring_clk`` periods (200 ns at 40 MHz) with both clocks running. This is
+long enough for the other side of the handshake to see the change and
+settle.
 
 The release is an input of the reset's own clock. ``rst_n`` must rise no
 earlier than a ``clk`` edge and at least 2 ns before the next one (0 to

@@ -28,37 +28,50 @@ with a NOR2 a slot, and routes only the nets whose pins change while every
 other net is held (integration notes, section Spare cells). Every base
 layer, fill and tie cells included, is as in 1.3.
 
+The functional constraints of release 1.4 time each reset's release
+against its clock: ``rst_n`` rises 0 to 4.25 ns after a ``clk`` edge and
+``ring_rst_n`` 0 to 10 ns after a ``ring_clk`` edge, from the mean clock
+arrival at the registers, with recovery and removal at both stages of each
+synchronizer (interface, section Resets). The layout stages keep the
+functional constraints as the layouts were made
+(``constraints/layout_func.sdc``), so the layouts are those of runs R12 and
+E11. Each revision's views hold an SDC file for each mode and corner, with
+the revision's budgets and the clock references of its sign-off run
+written in, which loads with the views alone (integration notes, section
+Views), and the functional models carry the removal arcs of both resets.
+
 Release 1.4 delivers both revisions, **signed off**. Its figures are those
-of runs R12 (base) and E11 (ECO revision) at commit ``73d4600``: a
-clean clone with an empty build folder, built by ``make -j2`` (22 min,
-every 1.0 to 1.3 DEF byte for byte as released, and both 1.4 DEFs byte for
-byte as in the working build), and judged by ``make signoff
-SIGNOFF_FLAGS=--release`` (51 min), which gave SIGNOFF PASS under the
-release bars on both 1.4 layouts (31 checks each, among them the frozen
-check against the 1.3 layout with ``base_layers`` and release 1.3's
-goals), with ``signoff/pending`` empty
-(run record "R12 and E11: release 1.4"). The same target first checked
-the 1.0 to 1.3 layouts against their release hashes, and our own checks
-and the spare check passed on both 1.4 layouts. ``make handoff`` and
-``make check-handoff-1.4`` followed in the same clone (1,330 of 1,330
-lines), and ``make check-gates-1.4``, which came in with ``5591f62``, passed
-the directed run on both 1.4 netlists there. CI passed on a clean clone of
-``5591f62`` with an empty home folder in 35.7 minutes, beside a DRC run,
-which is over the 34 minutes of release 1.2. With the 1.1 function checks
-and mutants moved beside the 1.1 proofs it passed on a clean clone of
-``62238dc`` in 34.3 minutes, again beside a DRC run, and on a clean clone
-of ``0e017de`` in 31.9 minutes alone on the machine. Its 1.4 part runs
-both 1.4 stages beside the 1.3 proofs, proves both 1.4 netlists
-EQUIVALENT to the 1.4 RTL, and runs the spare check and the directed run
-at gate level.
+of runs R14 (base) and E13 (ECO revision) at commit ``8cacb28``: a clean
+clone of ``2f0239c`` with an empty build folder, built by ``make -j2`` (22
+min, every 1.0 to 1.4 DEF byte for byte as released), brought to
+``8cacb28``, whose later commits change no layout input, and judged by
+``make signoff SIGNOFF_FLAGS=--release`` (48 min), which gave
+SIGNOFF PASS under the release bars on both 1.4 layouts (31 checks each,
+among them the frozen check against the 1.3 layout with ``base_layers`` and
+release 1.3's goals), with ``signoff/pending`` empty (run record "R14 and
+E13: release 1.4 again, the reset release timed and the views'
+constraints"). Runs R12 and E11 at ``73d4600`` judged the same layouts
+first, with the earlier constraints (run record "R12 and E11: release
+1.4"). The same target first checked the 1.0 to 1.4 layouts against their
+release hashes, and our own checks, the spare check and the directed run at
+gate level (``make check-gates-1.4``) passed on both 1.4 layouts. ``make
+handoff`` and ``make check-handoff-1.4`` followed in the same clone
+(1,414 of 1,414 lines). CI passed on a clean clone of ``5591f62`` with an empty
+home folder in 35.7 minutes, beside a DRC run, which is over the 34 minutes
+of release 1.2. With the 1.1 function checks and mutants moved beside the
+1.1 proofs it passed on a clean clone of ``62238dc`` in 34.3 minutes, again
+beside a DRC run, and on a clean clone of ``0e017de`` in 31.9 minutes alone
+on the machine. Its 1.4 part runs both 1.4 stages beside the 1.3 proofs,
+proves both 1.4 netlists EQUIVALENT to the 1.4 RTL, and runs the spare
+check and the directed run at gate level.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Release 1.4 bar
-     - Base (R12)
-     - ECO revision (E11)
+     - Base (R14)
+     - ECO revision (E13)
    * - Function
      - proven equal to the patched 1.1 RTL, bench passes at gate level
      - EQUIVALENT (our proof), sign-off's equivalence, RTL and gate-level
@@ -89,10 +102,17 @@ at gate level.
      - spare gates only, every unused spare tied, open and dont_touch
      - 5 in 3 groups (``spare_g161``, ``spare_g034``, ``spare_g061``)
      - 5 in 3 groups (``spare_g158``, ``spare_g061``, ``spare_g195``)
+   * - Reset release, recovery and removal at both synchronizer stages
+     - not negative at any corner, with ``rst_n`` 0 to 4.25 ns and
+       ``ring_rst_n`` 0 to 10 ns after an edge
+     - worst recovery +0.251 ns (``u_core_reset.synced``, slow), worst
+       removal +0.110 ns (``u_ring_reset``, fast); first stage of ``rst_n``
+       +0.748 and +0.187 ns
+     - +0.250 ns, +0.110 ns; first stage +0.747 and +0.187 ns
    * - Exceptions
      - no new multicycle or false path
-     - 18, as in 1.3
-     - 18, as in 1.3
+     - 16, the 18 of 1.3 less the reset's bound and its removed hold check
+     - 16, as the base
    * - Clock insertion and skew of ``clk``
      - within 5 ps of 1.3 (own check, three corners)
      - 2.153 / 0.355 ns at slow, 1.448 / 0.303 ns at typ, 1.036 / 0.260 ns
@@ -137,6 +157,7 @@ Closed in this release:
   its three new survivors one is caught since by new events of
   ``contents``, and two were shown not to reach the ports. Sign-off's
   function checks on the working build with that bench then caught 27 of
+  30 and 16 of 20, and the release runs R14 and E13 caught 28 and 27 of
   30 and 16 of 20. See the verification document, section Release 1.4.
 - Both 1.4 netlists proven EQUIVALENT to the patched 1.1 RTL by our proof,
   in CI, and the 1.3 netlist shown NOT-EQUIVALENT to it at
@@ -158,6 +179,19 @@ Closed in this release:
 - The DRC deck's extra rules on the 1.3 ECO layout (run E10, 862 rules, no
   marker) and on both 1.4 layouts (R13 and E12: 862 rules, no marker, in
   73 and 69 minutes).
+- The release window of both resets in the interface, with the first
+  access after each reset counted from the edge before the release, and
+  in the functional constraints, whose recovery and removal at both
+  synchronizer stages sign-off passed at every corner of both revisions.
+- Each revision's SDC files of the views, one a mode and corner, load in a
+  session with the views' netlist and the kit's Liberty alone and hold
+  what the revision's sign-off run held, its budgets and reference pins
+  among them (``scripts/check_handoff_sdc.tcl`` in ``make
+  check-handoff-1.4``, which fails on the SDC files as they were written
+  before, test case ``handoff_sdc_faults.tcl``). Against the models of
+  the earlier constraints only the removal arcs of ``rst_n`` and
+  ``ring_rst_n`` were added to the functional models; every other arc of
+  the twelve models is within 0.5 ps.
 - A review by a fresh reader (design review, section Release 1.4 review).
 
 Open, or measured only in part:
@@ -172,6 +206,26 @@ Open, or measured only in part:
   0.50 ns and 0.57 ns where 1.3 had 1.34 ns.
 - CI takes 31.9 minutes alone on the machine, within the 34 minutes of
   release 1.2 but over the 30 aimed at, and 34.3 minutes beside a DRC run.
+- The layout stages of the ECO revision and of releases 1.1 to 1.4 repair
+  against ``constraints/layout_func.sdc``, which bounds each reset by one
+  core period without a hold check as when those layouts were made.
+  Synthesis and the base layout read ``constraints/flow.sdc``, which
+  bounds the resets by one core period with removal from the clock edge,
+  and whose comment still calls the functional mode's reset paths
+  untimed. The layouts meet the window without change, but a new layout
+  should repair against it.
+- Releases 1.0 to 1.3 are judged and handed off with the constraints as
+  they were signed off (``constraints/layout_func.sdc``), so their views
+  hold the old reset bound in SDC files of the new form.
+- The views' SDC files take their clock references from the effective
+  constraints of the release's sign-off run, so ``make handoff-1.4``
+  follows a whole ``make signoff-1.4`` and stops without it. They were
+  read by an OpenSTA-based timer only.
+- The bench releases ``ring_rst_n`` at the falling ring edge, 12.5 ns after
+  the rising one and so outside the window, which gives the same edges in
+  simulation without delays. No run has ``ring_clk`` slower than 40 MHz.
+- The delay from a reset pin's fall to the cleared outputs, through the
+  reset tree, is neither timed nor stated.
 - Everything listed as open under Release 1.3 and earlier still holds,
   except the rehearsal of a metal-only change among spares alone, which
   this release replaces with a change of the design's own logic, and the

@@ -290,6 +290,25 @@ follows the table.
      - n/a
      - 0
      - n/a
+   * - R14
+     - ``8cacb28`` (R12's layout)
+     - Release 1.4 base with the reset release timed against its clock,
+       release sign-off (DRC main rules), clean clone, then the views
+     - +0.172
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.65
+   * - E13
+     - ``8cacb28`` (E11's layout)
+     - Release 1.4 ECO revision, the same
+     - +0.171
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 2.65
 
 From R1 on, the figures are sign-off's: timing over both modes and three
 corners, the overflow of global routing over the tracks, and the router's
@@ -317,3 +336,4 @@ Records
 * :doc:`r8_e7_release_1_2`
 * :doc:`r10_e9_release_1_3`
 * :doc:`r12_e11_release_1_4`
+* :doc:`r14_e13_reset_and_views`
