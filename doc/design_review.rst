@@ -708,7 +708,7 @@ documents, and ran no timer.
      - Status
    * - V1
      - The frame of the budgets and the window was given as the port
-       registers' mean in some places, while sign-off's helper takes the
+       registers' mean in some places, while sign-off's SDC helper takes the
        mean of all registers.
      - high
      - One wording (the mean arrival at the block's registers) in the

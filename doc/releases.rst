@@ -45,25 +45,26 @@ of runs R14 (base) and E13 (ECO revision) at commit ``8cacb28``: a clean
 clone of ``2f0239c`` with an empty build folder, built by ``make -j2`` (22
 min, every 1.0 to 1.4 DEF byte for byte as released), brought to
 ``8cacb28``, whose later commits change no layout input, and judged by
-``make signoff SIGNOFF_FLAGS=--release`` (48 min), which gave
-SIGNOFF PASS under the release bars on both 1.4 layouts (31 checks each,
-among them the frozen check against the 1.3 layout with ``base_layers`` and
-release 1.3's goals), with ``signoff/pending`` empty (run record "R14 and
-E13: release 1.4 again, the reset release timed and the views'
-constraints"). Runs R12 and E11 at ``73d4600`` judged the same layouts
-first, with the earlier constraints (run record "R12 and E11: release
-1.4"). The same target first checked the 1.0 to 1.4 layouts against their
-release hashes, and our own checks, the spare check and the directed run at
-gate level (``make check-gates-1.4``) passed on both 1.4 layouts. ``make
-handoff`` and ``make check-handoff-1.4`` followed in the same clone
-(1,414 of 1,414 lines). CI passed on a clean clone of ``5591f62`` with an empty
-home folder in 35.7 minutes, beside a DRC run, which is over the 34 minutes
-of release 1.2. With the 1.1 function checks and mutants moved beside the
-1.1 proofs it passed on a clean clone of ``62238dc`` in 34.3 minutes, again
-beside a DRC run, and on a clean clone of ``0e017de`` in 31.9 minutes alone
-on the machine. Its 1.4 part runs both 1.4 stages beside the 1.3 proofs,
-proves both 1.4 netlists EQUIVALENT to the 1.4 RTL, and runs the spare
-check and the directed run at gate level.
+``make signoff SIGNOFF_FLAGS=--release`` (48 min), which gave SIGNOFF PASS
+under the release bars on both 1.4 layouts (31 checks each, among them the
+frozen check against the 1.3 layout with ``base_layers`` and release 1.3's
+goals), with ``signoff/pending`` empty (run record "R14 and E13: release
+1.4 again, the reset release timed and the views' constraints"). Runs R12
+and E11 at ``73d4600`` judged the same layouts first, with the earlier
+constraints (run record "R12 and E11: release 1.4"). The same target first
+checked the 1.0 to 1.4 layouts against their release hashes, and our own
+checks, the spare check and the directed run at gate level (``make
+check-gates-1.4``) passed on both 1.4 layouts. ``make handoff`` and ``make
+check-handoff-1.4`` followed in the same clone (1,414 of 1,414 lines). CI
+passed on a clean clone of ``5591f62`` with an empty home folder in 35.7
+minutes, beside a DRC run, which is over the 34 minutes of release 1.2.
+With the 1.1 function checks and mutants moved beside the 1.1 proofs it
+passed on a clean clone of ``62238dc`` in 34.3 minutes, again beside a DRC
+run, on a clean clone of ``0e017de`` in 31.9 minutes alone on the machine,
+and on a clean clone of ``bfa2a18``, with the early checks of both 1.4
+configurations, in 27.8 minutes alone. Its 1.4 part runs both 1.4 stages
+beside the 1.3 proofs, proves both 1.4 netlists EQUIVALENT to the 1.4 RTL,
+and runs the spare check and the directed run at gate level.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +205,6 @@ Open, or measured only in part:
   proofs cover the function.
 - The spare choice weighs wire only, not slack, so the changed paths keep
   0.50 ns and 0.57 ns where 1.3 had 1.34 ns.
-- CI takes 31.9 minutes alone on the machine, within the 34 minutes of
-  release 1.2 but over the 30 aimed at, and 34.3 minutes beside a DRC run.
 - The layout stages of the ECO revision and of releases 1.1 to 1.4 repair
   against ``constraints/layout_func.sdc``, which bounds each reset by one
   core period without a hold check as when those layouts were made.

@@ -3,7 +3,7 @@
 
 The hand-off copy of the mode's SDC loads in a timing session that holds
 only the hand-off files, with no variable set: the revision's budgets are
-written in, and each at_mean_arrival, which needs sign-off's helper, is
+written in, and each at_mean_arrival, which needs sign-off's SDC helper, is
 replaced by the register clock pin that sign-off's timing of this revision
 took as the clock's mean arrival at this corner. That pin is read from the
 constraints as sign-off's timing held them (its effective.sdc of the mode

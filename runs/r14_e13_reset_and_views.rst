@@ -16,7 +16,7 @@ hand-off views were mended.
   revisions' folders. That file takes its budgets from the Tcl variable
   ``revision``, base unless set, so the ECO folder's SDC gave the tower
   inputs 2.5 ns and the candidate outputs 2.8 ns in a fresh session, for
-  3.4 ns. Every SDC of the views also sourced sign-off's helper for
+  3.4 ns. Every SDC of the views also sourced sign-off's SDC helper for
   ``at_mean_arrival``, which the views do not hold, so none of them loaded
   on its own.
 
@@ -121,7 +121,7 @@ different register at each corner, so each corner has its own files:
      - ``g_lane[3].u_lane.pending_seed[123]``
      - ``u_ring.settings[1130]``
 
-The flow's timer, with the same helper, took other registers still
+The flow's timer, with the same SDC helper, took other registers still
 (``u_median.prefix[107]`` at slow, for one), each within picoseconds of
 the mean, so the pins come from sign-off's run and not from a session of
 the flow. The model SDCs are
@@ -141,7 +141,7 @@ the same revision, mode and corner. It compares every port delay with its
 value, edge, clock and reference pin, and every other statement, and then
 the budgets with the specification's table. On the views as they were
 written before, it fails. The old SDC does not load, since it sources
-sign-off's helper. An ECO copy with the base budgets differs at 516 ports
+sign-off's SDC helper. An ECO copy with the base budgets differs at 516 ports
 and in its budgets, and a copy with 1 ps time units at every port (test
 case ``handoff_sdc_faults.tcl``, and a copy made by hand for the units).
 
@@ -251,4 +251,5 @@ Not run
 The DRC deck's extra rules did not run again, since the GDS files are
 those of R13 and E12 (the same DEFs). The earlier releases were not
 signed off again with their pinned constraints, and their views were not
-written again. CI ran afterwards (README).
+written again. CI passed afterwards on a clean clone of ``bfa2a18`` with
+an empty home folder in 27.8 minutes, alone on the machine.

@@ -5,7 +5,7 @@
 #   outputs 2.8 ns) in place of the ECO revision's 3.4 ns
 # - func fast: the slow corner's file, with that corner's reference pins
 # - shift slow: the shift constraints as the views held them before, which
-#   source sign-off's helper for at_mean_arrival
+#   source sign-off's SDC helper for at_mean_arrival
 # Usage: handoff_sdc_faults.tcl VIEWS_DIR SHIFT_SDC OUT_DIR
 # with VIEWS_DIR the ECO revision's views and SHIFT_SDC constraints/shift.sdc.
 

@@ -71,8 +71,6 @@ notes.
   three groups of each are in use (Release 1.3, Release 1.4).
 - The spare check takes any design net with one load as the old isolated
   bit of a slot (Release 1.4).
-- CI takes 31.9 minutes alone on the machine, over the 30 aimed at, and
-  34.3 minutes beside a DRC run (Release 1.4).
 - The layout stages of the ECO revision and of releases 1.1 to 1.4 repair
   against the functional constraints as those layouts were made, which
   bound each reset by one period without a hold check. A new layout
@@ -134,7 +132,7 @@ follows a whole sign-off run of the release.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, what CI runs on every landing (31.9 minutes from a clean clone of `0e017de` with an empty home folder on this machine, alone, and 34.3 minutes for `62238dc` beside a DRC run) |
+| `make ci` | The test command, what CI runs on every landing (27.8 minutes from a clean clone of `bfa2a18` with an empty home folder on this machine, alone) |
 | `make sim`, `make sim-1.1`, `make sim-1.4` | The testbench's runs in Verilator on the 1.0, the 1.1 and the 1.4 RTL |
 | `make report-trees` | Every net over 64 sinks with its buffers, depth and sink arrivals (`runs/r4_fanout_trees.csv`) |
 
